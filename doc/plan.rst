@@ -1,0 +1,368 @@
+=====================================
+Woodlark-LRE specification and plan
+=====================================
+
+Woodlark-LRE is the MPLS point-to-multipoint label replication engine of one
+packet-processing slice. It takes a packet header and its descriptor from the
+label lookup stage, looks up the packet's replication group, walks the group's
+branch list and sends rewritten copies of the header to egress queuing, two per
+cycle. The block is hardened once on ASAP7 and placed eight times in the router.
+
+This page is the specification. It gives the units, the table formats, the
+rewrite rules, the ordering rules that keep every copy on its own header, the
+latency and rate, the clocks and resets, and the floorplan. The ports and the
+registers are in the interface description (doc/interface.rst), which is what
+the testbench is written from together with this page.
+
+Units
+=====
+
+=================  =============================  =============================================
+Unit               Memories                        Job
+=================  =============================  =============================================
+ingress            header buffer, 2 x 64x256       input register, header ring of 64 slots,
+                                                   64-entry group-index FIFO, ``hdr_ready``
+group lookup       group table, 1 x 256x128        reads the group entry of each header in order
+branch walker      branch lists, 2 x 256x128       turns groups into copy jobs, job queue of ten
+next header        none                            decodes the header word read for a group start
+rewrite lane 0, 1  label stacks, 2 x 256x128 each  stack read, label build, shift, output register
+register unit      none                            register port, crossing, table access, counters
+=================  =============================  =============================================
+
+All nine memories are single-port and carry SEC-DED. Every memory output is
+registered before it is decoded, and every decode has a pipeline stage of its
+own.
+
+Data flow
+---------
+
+A header accepted on the header input goes into the input register. From there
+it is written into the next free slot of the header ring, and its group index
+(``hdr_desc[8:0]``) is pushed into the group-index FIFO. The ring and the FIFO
+keep the same order. When the FIFO is empty and the group lookup has room, the
+index goes straight from the input register to the group table in the cycle of
+the ring write, which is the idle path.
+
+The group lookup reads the group entry and queues it. The walker takes the queued
+groups in order and reads their branch lists, up to two words (four entries) per
+cycle, into a job queue of ten entries. Each cycle the queue hands out a pair of
+jobs: lane 0 takes the older one and lane 1 the younger. When the first job of a
+group leaves the queue, the group's header is read from the ring, decoded and
+put in the shared next-header register. Each lane copies it into its own header
+register when it takes its first job of that group.
+
+Table formats
+=============
+
+Every codeword is an extended Hamming code stored as ``{parity, check, data}``
+with the data in the low bits. Data bit ``j`` sits at the ``(j+1)``-th Hamming
+position that is not a power of two (positions count from 1). Check bit ``i`` is
+the XOR of the data bits whose position has bit ``i`` set, and the parity bit is
+the XOR of all data and check bits. The decoder corrects one flipped bit and
+flags two, and a syndrome beyond the last used position is flagged as well.
+
+=============  ==========  =====  ==========  =================================
+Code           data bits   check  memory       use
+=============  ==========  =====  ==========  =================================
+(64,57)        57          6 + 1  256x128      group and branch entries, two a word
+(128,120)      120         7 + 1  256x128      label stack word
+(120,112)      112         7 + 1  64x256 x 2   header, four codewords a word
+=============  ==========  =====  ==========  =================================
+
+A 128-bit table word holds entry ``2w`` in bits 63:0 and entry ``2w+1`` in bits
+127:64. Unused data bits are written as zero and are not checked.
+
+Group entry
+-----------
+
+Group ``g`` is entry ``g[0]`` of word ``g[8:1]`` of the group table.
+
+=========  ======  =============================================================
+Bits       Field   Meaning
+=========  ======  =============================================================
+9:0        base    entry index of the first branch
+20:10      count   number of branches, 0 to 2,047
+21         bud     the group also makes a local copy with the P2MP label popped
+29:22      local   egress port of the local copy
+=========  ======  =============================================================
+
+Branch entry ``e`` (0 to 1,023) sits in word ``e[9:1]``, half ``e[0]``, and word
+``w`` sits at address ``w[8:1]`` of branch macro ``w[0]``. So consecutive words
+of a list alternate between the two macros. A list runs from ``base`` for
+``count`` entries and wraps from entry 1,023 to entry 0.
+
+Branch entry
+------------
+
+=========  ==========  =========================================================
+Bits       Field       Meaning
+=========  ==========  =========================================================
+7:0        port        egress port
+23:8       next hop    adjacency index for egress queuing
+32:24      stack       label stack index, 0 to 511
+52:33      swap        label that replaces the incoming top label
+=========  ==========  =========================================================
+
+Label stack word
+----------------
+
+Stack ``s`` sits at address ``s[7:0]`` of the lane's stack macro ``s[8]``. Both
+lanes hold the same 512 stacks, and a register write updates both copies.
+
+=========  ==========  =========================================================
+Bits       Field       Meaning
+=========  ==========  =========================================================
+2:0        push        number of labels pushed, 0 to PUSH_DEPTH
+22:3       label 0     outermost pushed label
+42:23      label 1
+62:43      label 2
+82:63      label 3
+102:83     label 4     used only with PUSH_DEPTH = 5
+=========  ==========  =========================================================
+
+Header word
+-----------
+
+The 448 bits ``D = {hdr_window, hdr_desc}`` are cut into four 112-bit quarters.
+Quarter ``q`` is ``D[112q+111:112q]`` and its codeword is word bits
+``120q+119:120q``. Bits 511:480 are written as zero. Word bits 255:0 are in
+header macro 0 and bits 511:256 in macro 1, both at the ring slot's address.
+
+Rewrite
+=======
+
+A label stack entry (LSE) is ``{label[19:0], tc[2:0], s, ttl[7:0]}``. The top
+LSE of the packet is ``hdr_window[383:352]``. ``PUSH_DEPTH`` is a parameter of 3
+to 5 (4 in this build), and the copy header is ``HW = 384 + 32 x PUSH_DEPTH``
+bits wide.
+
+A branch copy with push count ``n`` is built as follows:
+
+* The top label is replaced by the branch's swap label. Its TC and S bits stay,
+  and its TTL becomes the incoming TTL less one (0 stays 0).
+* ``n`` labels are pushed above it, label 0 outermost. Each gets the incoming
+  TC, S = 0 and the same decremented TTL.
+* The result is ``{pushed LSEs, swapped LSE, hdr_window[351:0]}`` placed at the
+  top of the copy header, with zeros below. In other words the window is
+  shifted right by ``32 x n``.
+
+A bud group makes one local copy, first in the group. Its header is
+``{hdr_window[351:0], zeros}``: the P2MP label is popped and nothing else
+changes. Its egress port is the group's local port and its next hop is zero.
+
+Every output bit is therefore a mux of ``PUSH_DEPTH + 2`` inputs (pop, push 0
+to ``PUSH_DEPTH``), whose select comes from a register.
+
+The TTL-expired flag of a branch copy is set when the incoming TTL is 0 or 1.
+The copy is still sent, and egress queuing drops it. Local copies never set it.
+
+Copy descriptor
+---------------
+
+=========  ============  =======================================================
+Bits       Field         Meaning
+=========  ============  =======================================================
+63:32      handle        ``hdr_desc[63:32]`` of the header
+31:24      port          egress port
+23:8       next hop      from the branch entry, zero for a local copy
+7:5        push          labels pushed by this copy
+4          local         local copy of a bud group
+3          error         uncorrectable memory error or a bad push count
+2          TTL expired   incoming TTL was 0 or 1
+1          first         first copy of the group
+0          last          last copy of the group
+=========  ============  =======================================================
+
+``hdr_desc[31:9]`` is not used by the engine.
+
+Groups without copies and errors
+--------------------------------
+
+A copy is marked (error bit set) instead of changing the pipeline's timing.
+
+=============================================  ====================================
+Case                                           Outcome
+=============================================  ====================================
+count 0 and no bud flag                        no copy; the header slot is still read
+                                               and freed by a discard job
+count 0 with bud flag                          the local copy alone
+uncorrectable group entry                      exactly one marked copy, unrewritten
+                                               (window unshifted, no swap), port and
+                                               next hop zero, first and last set
+uncorrectable branch entry                     that copy marked and unrewritten,
+                                               port and next hop zero
+uncorrectable stack word, or push count above  push count 0 (the swap still applies)
+``PUSH_DEPTH``                                 and the copy marked
+uncorrectable header quarter                   copies built from the data as read,
+                                               all marked
+corrected error                                normal copy
+=============================================  ====================================
+
+Every corrected and every uncorrectable codeword that is used is counted in the
+ECC counters of its memory. Unused halves of a word are not decoded for
+counting.
+
+Ordering
+========
+
+Copies leave in job order. Within a group, the local copy comes first and then
+the branches in list order. Groups follow the order in which their headers were
+accepted. In each cycle lane 0 carries the older of the two copies, and a job
+that leaves alone goes to lane 0.
+
+Jobs leave the job queue in pairs, under three rules:
+
+#. A pair never starts two groups.
+#. A pair that starts a group may not hold a job of the previous group that is
+   the first of that group in its own lane. Such a job leaves alone.
+#. Every group starts with a job, so every header is read exactly once. An empty
+   group starts with a discard job, which reads and frees its header slot and
+   sends nothing.
+
+Rule 2 is what keeps the shared next-header register correct. The header of a
+group that starts at edge ``P`` lands in that register at ``P + 2`` and is taken
+by a lane three edges after its job left the queue. If the next group started in
+the same pair as the other lane's first job of this group, the register would be
+overwritten at the edge at which that lane takes it. Groups of four or more
+copies never meet rule 2, since their starts are two cycles apart anyway.
+
+First-copy latency
+==================
+
+With the engine idle, the first copy leaves 11 edges after its header is
+accepted, whatever the push count, bud flag or error. Edge 0 is the clock edge
+at which ``hdr_valid`` and ``hdr_ready`` are both high, and the copy is valid
+at the port after edge 11.
+
+======  ============  ============================================================
+Edge    Unit          Work
+======  ============  ============================================================
+0       ingress       header accepted into the input register
+1       ingress       ring write; group table read from the input register
+2       group         group word registered
+3       group         entry decoded and queued
+4       walker        branch words read
+5       walker        branch words registered
+6       walker        entries decoded, jobs queued (the local copy with them)
+7       lane          job leaves the queue, stack read; header read for a start
+8       lane          stack word and header word registered
+9       lane          both decoded, header into the next-header register
+10      lane          LSEs built, shift select registered, header register loaded
+11      lane          shifted copy in the output register
+======  ============  ============================================================
+
+The limit is 13 cycles. The two spare cycles are kept for register stages on the
+west-to-east wires, should placement need them. The latency would stay fixed.
+
+Rate
+====
+
+The engine sustains two copies per cycle for every group of four or more copies,
+counting the local copy, with any list start and any mix of push counts.
+
+* The walker reads one word from each branch macro per cycle. A list of four or
+  more entries starting at an odd entry gives three entries in its first cycle
+  and at least one in its second, so a group needs at most two walker cycles.
+  The walker never starts two groups in one cycle.
+* The job queue has ten entries. The walker issues a read only when the queue
+  can take four more jobs after everything in flight, counted from registered
+  state, which covers the three-cycle round trip at two pops per cycle.
+* The header buffer has one port. A group uses it once for the write and once
+  for the read, so a four-copy group every two cycles uses it fully. Reads have
+  priority. A write waits in the input register with ``hdr_ready`` low.
+* The input register takes at most one header every two cycles, which matches
+  one four-copy group every two cycles.
+
+Groups of one to three copies are split over pairs by the ordering rules and
+their rate is not specified.
+
+Register access to the tables
+=============================
+
+A table access from the register port takes the memory's port for one cycle.
+The unit ahead of that memory stalls its issue for that cycle, so traffic keeps
+running at a slightly lower rate. A write is complete, and later reads of that
+memory see it, before the register write is acknowledged. A lookup that was
+issued before the write uses the old entry. Each entry is read whole, old or new.
+Software changes a group by writing the new branch list and stacks first and
+the group entry last.
+
+Clocks, resets and modes
+========================
+
+=========  ========  ==================================================
+Clock      Period    Domain
+=========  ========  ==================================================
+core_clk   909 ps    datapath, tables, register file and counters
+reg_clk    10 ns     register port front end
+=========  ========  ==================================================
+
+The clocks are asynchronous. In scan shift both run at 10 ns with
+``scan_en`` = 1. There are sixteen scan chains on core_clk and one on reg_clk.
+
+Each reset port is active low and asynchronous at the port, and is synchronized
+by two flops in its own domain. All other flops reset synchronously. A reset
+takes effect two cycles of its clock after the port falls, and ends two cycles
+after it rises.
+
+=============  =================================================================
+Reset          What it clears
+=============  =================================================================
+core_rst_n     input register, ring and FIFO (all headers in them are dropped),
+               group queue, walker, job queue, lanes and outputs, register file,
+               error injection, counters, the acknowledge level. Table contents
+               are kept. ``hdr_ready`` is low during the reset.
+reg_rst_n      the request level, the acknowledge synchronizer and ``reg_ack``.
+               The held command and ``reg_rdata`` are kept.
+=============  =================================================================
+
+Each reset must be held low for at least 50 ns with both clocks running
+(55 core_clk cycles, 5 reg_clk cycles). That clears both synchronizers and lets
+a request or acknowledge level that was high before the reset fall on the other
+side too, so no stale acknowledge can follow the reset.
+
+Register crossing
+-----------------
+
+The register port uses a four-phase handshake. The front end holds ``reg_req``
+as a level flop and captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` when the
+request rises. The level is synchronized into core_clk. The core performs the
+access, stores the read data and raises its acknowledge level, which is
+synchronized back. ``reg_ack`` follows that level, and ``reg_rdata`` is loaded
+from the core's read data when it rises. The initiator drops ``reg_req`` after
+it sees ``reg_ack``, and raises the next request only after ``reg_ack`` is low
+again.
+
+The held command and the read data are not reset. So a transfer that the core
+served before its reset completes with its true data, and a register reset in
+mid-request cannot leave the core a half-cleared command. The outcome of a reset
+in each phase is listed in the interface description.
+
+All crossings and asynchronous inputs are bounded by one core period in the
+constraints.
+
+Floorplan
+=========
+
+The outline is a rectangle, height 1.2 times width, sized so that cells and
+macros fill 52% of the core. Data flows west to east.
+
+* The header input pins and the input register lie along the west edge, with
+  the two header buffer macros just east of them against the north edge.
+* The group table lies against the south edge in the west half, and the two
+  branch list macros against the south edge in the middle, beside the walker.
+* Lane 0's stack macros lie against the north edge in the east half and lane
+  1's against the south edge. The shifters and output registers form a column
+  along the east edge, lane 0 in the upper half and lane 1 in the lower half.
+* The register unit sits at the north edge, centre, beside its pins.
+* A band across the middle stays free of macros for the header path and the
+  job pairs.
+
+The floorplan script derives the outline, the band and the macro places; its
+figures are in the run records.
+
+Power
+=====
+
+Signals use M1 to M7. M8 and M9 carry only power. The block's supply pins are
+its M9 straps.
