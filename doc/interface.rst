@@ -1,6 +1,6 @@
-===============================
+================================
 Woodlark-LRE ports and registers
-===============================
+================================
 
 This page gives what is seen at the block's ports and registers. Formats of the
 table entries, the rewrite rules and the ordering of copies are in the
@@ -66,7 +66,8 @@ The handshake is four-phase on reg_clk:
    ``reg_req``. It holds all four until ``reg_ack`` is high.
 #. The engine raises ``reg_ack``. For a read, ``reg_rdata`` is valid from then
    until ``reg_ack`` falls.
-#. The initiator drops ``reg_req``.
+#. The initiator drops ``reg_req``, within three reg_clk cycles of seeing
+   ``reg_ack`` high.
 #. The engine drops ``reg_ack``. The initiator may raise the next request once
    it has seen ``reg_ack`` low.
 
@@ -99,7 +100,9 @@ Address  Name          Access  Fields
 =======  ============  ======  ===================================================
 
 The ECC counters saturate at 0xFFFF and any write clears the register. All
-registers reset to zero with the core, apart from ID.
+registers reset to zero with the core, apart from ID and TBL_DATA0 to
+TBL_DATA3. These keep their contents through a core reset and are unknown after
+power-up until they are written or loaded by a table read.
 
 Table access
 ------------
@@ -130,10 +133,10 @@ ERR_INJECT flips bits of the next memory word written. With bit 31 clear it
 acts on the next table write, and bit positions count in the 128-bit word
 (positions above 127 flip nothing). With bit 31 set it acts on the next header
 written into the header buffer, and positions count in the 512-bit header word.
-Enable A flips bit A and enable B flips bit B. Both enables clear when the write
-happens. One flip in a codeword is corrected and counted; two flips in one
-codeword are counted as uncorrectable and mark the copies, as the
-specification says.
+Enable A flips bit A and enable B flips bit B, and a bit named by both is
+flipped once. Both enables clear when the write happens. One flip in a codeword
+is corrected and counted; two flips in one codeword are counted as
+uncorrectable and mark the copies, as the specification says.
 
 Requests that meet
 ==================
@@ -157,7 +160,9 @@ core reset after the core served the request             the transfer may still 
                                                           true data, up to three reg_clk cycles after the
                                                           reset starts; if its acknowledge was not seen
                                                           the core serves it again after the reset (a
-                                                          repeated table write or read, same outcome)
+                                                          repeated table write or read, same outcome,
+                                                          but a repeated write carries no injected
+                                                          flips because the reset clears ERR_INJECT)
 register reset with a request pending                    ``reg_ack`` is low during the reset; the request
                                                           is dropped, and whether the core served it is
                                                           not visible; the first request after the reset

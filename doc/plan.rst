@@ -17,9 +17,9 @@ the testbench is written from together with this page.
 Units
 =====
 
-=================  =============================  =============================================
+=================  ==============================  =============================================
 Unit               Memories                        Job
-=================  =============================  =============================================
+=================  ==============================  =============================================
 ingress            header buffer, 2 x 64x256       input register, header ring of 64 slots,
                                                    64-entry group-index FIFO, ``hdr_ready``
 group lookup       group table, 1 x 256x128        reads the group entry of each header in order
@@ -27,7 +27,7 @@ branch walker      branch lists, 2 x 256x128       turns groups into copy jobs, 
 next header        none                            decodes the header word read for a group start
 rewrite lane 0, 1  label stacks, 2 x 256x128 each  stack read, label build, shift, output register
 register unit      none                            register port, crossing, table access, counters
-=================  =============================  =============================================
+=================  ==============================  =============================================
 
 All nine memories are single-port and carry SEC-DED. Every memory output is
 registered before it is decoded, and every decode has a pipeline stage of its
@@ -154,7 +154,8 @@ Every output bit is therefore a mux of ``PUSH_DEPTH + 2`` inputs (pop, push 0
 to ``PUSH_DEPTH``), whose select comes from a register.
 
 The TTL-expired flag of a branch copy is set when the incoming TTL is 0 or 1.
-The copy is still sent, and egress queuing drops it. Local copies never set it.
+The copy is still sent, and egress queuing drops it. Local copies and
+unrewritten copies never set it.
 
 Copy descriptor
 ---------------
@@ -311,7 +312,8 @@ Reset          What it clears
 core_rst_n     input register, ring and FIFO (all headers in them are dropped),
                group queue, walker, job queue, lanes and outputs, register file,
                error injection, counters, the acknowledge level. Table contents
-               are kept. ``hdr_ready`` is low during the reset.
+               and TBL_DATA0 to TBL_DATA3 are kept. ``hdr_ready`` is low during
+               the reset.
 reg_rst_n      the request level, the acknowledge synchronizer and ``reg_ack``.
                The held command and ``reg_rdata`` are kept.
 =============  =================================================================
@@ -335,8 +337,20 @@ again.
 
 The held command and the read data are not reset. So a transfer that the core
 served before its reset completes with its true data, and a register reset in
-mid-request cannot leave the core a half-cleared command. The outcome of a reset
-in each phase is listed in the interface description.
+mid-request cannot leave the core a half-cleared command. The core copies the
+held command into its own register in the cycle it starts the access, and
+``reg_ack`` rises only while the request level is high, so an initiator that is
+reset ahead of the engine never sees an acknowledge it did not ask for.
+
+A core reset can come just after the core served a request. The acknowledge
+may then still reach ``reg_ack``, and the initiator drops ``reg_req`` while the
+core is in reset. To avoid serving that request a second time, the core waits
+32 core_clk cycles after its reset ends before it looks at the request level.
+This covers an initiator that drops ``reg_req`` within three reg_clk cycles of
+seeing ``reg_ack``. TBL_DATA0 to TBL_DATA3 keep their contents through a core
+reset, so that a TBL_CMD write served again after the reset writes the same
+word. The outcome of a reset in each phase is listed in the interface
+description.
 
 All crossings and asynchronous inputs are bounded by one core period in the
 constraints.

@@ -196,6 +196,7 @@ module lre #(
   lre_next_header u_next_header (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .header_word_valid(header_word_valid),
     .header_word(header_word),
     .next_header(next_header),
@@ -261,6 +262,7 @@ module lre #(
     .core_rst(core_rst),
     .reg_clk(reg_clk),
     .reg_rst(reg_rst),
+    .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),
