@@ -1,0 +1,41 @@
+# Layout of lre: OpenROAD-flow-scripts run on laypnr, from the gatesyn netlist
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= /usr/local/bin/laypnr
+LAYOUT_DIR = $(CURDIR)/build/lre/layout
+LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/lre/base
+LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
+  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
+  SDC_FILE=$(CURDIR)/$(SDC_FILE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# Runs ORFS steps $(2) as stage $(1) when the content of the files $(3) or the command differs from the last run's,
+# then writes the stage's database as DEF $(4)
+define layout_stage
+	@mkdir -p $(LAYOUT_STAMPS) $(LAYOUT_RESULTS)
+	@sum=$$( (cat $(3); echo '$(ORFS) $(2)') | sha1sum | cut -c1-40); \
+	if [ "$$sum" = "$$(cat $(LAYOUT_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(LAYOUT_STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  $(ORFS) $(2) && \
+	  echo 'read_db $(LAYOUT_RESULTS)/$(1).odb; write_def $(LAYOUT_RESULTS)/$(1).def' > $(LAYOUT_RESULTS)/$(1)_def.tcl && \
+	  $(LAYPNR) -exit $(LAYOUT_RESULTS)/$(1)_def.tcl > $(LAYOUT_RESULTS)/$(1)_def.log 2>&1 && \
+	  echo $$sum > $(LAYOUT_STAMPS)/$(1) && \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+# The netlist and constraints enter the flow as its synthesis results
+layout-inputs: $(SYNTH_NETLIST)
+	@mkdir -p $(LAYOUT_RESULTS)
+	@cmp -s $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	@cmp -s $(SDC_FILE) $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp $(SDC_FILE) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# Report of a stage's database at SS: slack, utilization, Vt shares
+LAYOUT_REPORT = LRE_SDC=$(CURDIR)/$(SDC_FILE) LRE_DB=$(1) $(LAYPNR) -threads $(NUM_CORES) -exit scripts/layout_report.tcl
+
+.PHONY: layout-inputs
