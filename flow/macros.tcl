@@ -1,0 +1,165 @@
+# Macro placement from the data flow: header buffers north-west, group and branch
+# tables along the south, each lane's label stacks beside its half of the east edge
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ::core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+# One macro by master and instance path
+proc find_macro {master_name path} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $path [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 920 "[llength $found] instances of $master_name match $path"
+  }
+  return [lindex $found 0]
+}
+
+set header0 [find_macro fakeram7_64x256 u_ingress?u_header0?u_ram]
+set header1 [find_macro fakeram7_64x256 u_ingress?u_header1?u_ram]
+set group_table [find_macro fakeram_256x128 u_group?u_table?u_ram]
+set branch0 [find_macro fakeram_256x128 u_walker?u_branch0?u_ram]
+set branch1 [find_macro fakeram_256x128 u_walker?u_branch1?u_ram]
+set lane0_stack0 [find_macro fakeram_256x128 u_lane0?u_stack0?u_ram]
+set lane0_stack1 [find_macro fakeram_256x128 u_lane0?u_stack1?u_ram]
+set lane1_stack0 [find_macro fakeram_256x128 u_lane1?u_stack0?u_ram]
+set lane1_stack1 [find_macro fakeram_256x128 u_lane1?u_stack1?u_ram]
+
+set header_width [expr {double([[$header0 getMaster] getWidth]) / $dbu}]
+set header_height [expr {double([[$header0 getMaster] getHeight]) / $dbu}]
+set table_width [expr {double([[$group_table getMaster] getWidth]) / $dbu}]
+set table_height [expr {double([[$group_table getMaster] getHeight]) / $dbu}]
+
+# Every gap beside a macro is either closed or holds rows of 14 um, since shorter rows
+# get no tap cell; that also leaves more than 10 um of routing in front of a pin edge.
+set halo $::env(MACRO_ROWS_HALO_X)
+set channel [expr {14.0 + 2 * $halo}]
+set west_column $channel
+
+# The south row is the wider one; its spare width is shared by the group channel and the east column
+set core_width [expr {$core_x1 - $::core_x0}]
+set south_spare [expr {$core_width - $west_column - 5 * $table_width - 2 * $channel - 2 * $channel}]
+if {$south_spare < 0} {
+  utl::error FLW 921 [format "south macro row needs %.2f um more width" [expr {-$south_spare}]]
+}
+set east_column [expr {$channel + $south_spare / 2}]
+
+# Origins, rounded down, on the 0.054 um site grid in x and the 2.16 um row and M4 track grid in y
+proc snap {value origin step} {
+  return [expr {$origin + $step * floor(($value - $origin) / $step + 1e-6)}]
+}
+
+# Lane stacks face each other across their own channel; the left one is mirrored
+set stack_east_x [snap [expr {$core_x1 - $east_column - $table_width}] $::core_x0 0.054]
+set stack_west_x [snap [expr {$stack_east_x - $channel - $table_width}] $::core_x0 0.054]
+
+# Branch tables face the walker between them; branch 1 backs onto lane 1's stacks
+set branch1_x [snap [expr {$stack_west_x - $table_width}] $::core_x0 0.054]
+set branch0_x [snap [expr {$branch1_x - $channel - $table_width}] $::core_x0 0.054]
+
+# Group table faces east into the group channel, header buffer 0 faces the west column
+set group_x [snap [expr {$::core_x0 + $west_column + 0.054}] $::core_x0 0.054]
+set header0_x $group_x
+set header1_x [snap [expr {$header0_x + $header_width + 0.054}] $::core_x0 0.054]
+
+set north_gap [expr {$stack_west_x - $header1_x - $header_width}]
+set group_gap [expr {$branch0_x - $group_x - $table_width}]
+foreach {gap what} [list $north_gap "header buffers and lane 0 stacks" $group_gap "group table and branch tables"] {
+  if {$gap < $channel} {
+    utl::error FLW 922 [format "gap between %s is %.2f um, under %.2f" $what $gap $channel]
+  }
+}
+
+set north_y(header) [snap [expr {$core_y1 - $header_height}] $core_y0 2.16]
+set north_y(table) [snap [expr {$core_y1 - $table_height}] $core_y0 2.16]
+set south_y $core_y0
+
+proc put_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "Macro %-28s %-2s at %8.3f %8.3f" [$inst getName] $orientation \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+put_macro $header0 $header0_x $north_y(header) R0
+put_macro $header1 $header1_x $north_y(header) MY
+put_macro $lane0_stack0 $stack_west_x $north_y(table) MY
+put_macro $lane0_stack1 $stack_east_x $north_y(table) R0
+put_macro $group_table $group_x $south_y MY
+put_macro $branch0 $branch0_x $south_y MY
+put_macro $branch1 $branch1_x $south_y R0
+put_macro $lane1_stack0 $stack_west_x $south_y MY
+put_macro $lane1_stack1 $stack_east_x $south_y R0
+
+# Central band for the west-to-east wires: the registers of the west units that feed
+# the lanes, found in the lanes' fan-in cones, which end at registers
+set west_units {u_ingress u_group u_walker u_next_header}
+set east_units {u_lane0 u_lane1}
+proc in_units {inst units} {
+  foreach unit $units {
+    if {[string match "${unit}?*" [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc is_register {inst} {
+  return [expr {[string match SDF* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]}]
+}
+proc driver_insts {inst} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend drivers [$driver getInst]
+      }
+    }
+  }
+  return $drivers
+}
+set pending {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst] && [in_units $inst $east_units]} {
+    lappend pending {*}[driver_insts $inst]
+  }
+}
+set visited [dict create]
+set crossing 0
+while {$pending ne {}} {
+  set inst [lindex $pending end]
+  set pending [lreplace $pending end end]
+  if {[dict exists $visited $inst]} {
+    continue
+  }
+  dict set visited $inst 1
+  if {[is_register $inst]} {
+    incr crossing [in_units $inst $west_units]
+  } else {
+    lappend pending {*}[driver_insts $inst]
+  }
+}
+
+# A third of the M4 and M6 tracks is left to power straps and local wiring
+set tracks_per_um 0.0
+foreach layer_name {M4 M6} {
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  set tracks_per_um [expr {$tracks_per_um + $dbu / double([lindex [$grid getGridPatternY 0] 2])}]
+}
+set band_needed [expr {max(25.0, $crossing / ($tracks_per_um * 2.0 / 3.0))}]
+set band [expr {min($north_y(header), $north_y(table)) - ($south_y + $table_height)}]
+puts [format "Band: %d wires cross west to east, %.1f tracks per um on M4 and M6, %.1f um needed, %.1f um free" \
+  $crossing $tracks_per_um $band_needed $band]
+if {$band < $band_needed} {
+  utl::error FLW 923 [format "central band of %.1f um is under %.1f um" $band $band_needed]
+}
