@@ -43,10 +43,11 @@ Header input
 A header is transferred at a core_clk edge at which ``hdr_valid`` and
 ``hdr_ready`` are both high. ``hdr_valid`` may rise and fall freely, and the
 window and descriptor need to be stable only in the transfer cycle.
-``hdr_ready`` is a register output. It is low while the core is in reset, while
-the input register still holds a header, and while the ring or the group-index
-FIFO is full. After a transfer it is low for at least one cycle, so at most one
-header is taken every two cycles.
+``hdr_ready`` is a register output. It is low while the core is in reset,
+while both input registers hold headers, and while the ring has no free slot
+for one more header (headers waiting in the input registers count against the
+ring). After a transfer it is low for at least one cycle, so at most one header
+is taken every two cycles.
 
 Copy outputs
 ------------

@@ -133,7 +133,7 @@ Rewrite
 
 A label stack entry (LSE) is ``{label[19:0], tc[2:0], s, ttl[7:0]}``. The top
 LSE of the packet is ``hdr_window[383:352]``. ``PUSH_DEPTH`` is a parameter of 3
-to 5 (4 in this build), and the copy header is ``HW = 384 + 32 x PUSH_DEPTH``
+to 5 (5 in this build, see Size below), and the copy header is ``HW = 384 + 32 x PUSH_DEPTH``
 bits wide.
 
 A branch copy with push count ``n`` is built as follows:
@@ -261,18 +261,29 @@ Rate
 The engine sustains two copies per cycle for every group of four or more copies,
 counting the local copy, with any list start and any mix of push counts.
 
-* The walker reads one word from each branch macro per cycle. A list of four or
-  more entries starting at an odd entry gives three entries in its first cycle
-  and at least one in its second, so a group needs at most two walker cycles.
-  The walker never starts two groups in one cycle.
-* The job queue has ten entries. The walker issues a read only when the queue
-  can take four more jobs after everything in flight, counted from registered
-  state, which covers the three-cycle round trip at two pops per cycle.
+* The walker reads one word from each branch macro per cycle, which gives four
+  entries from an even entry and three from an odd one. The first read of a bud
+  group takes at most three branches besides the local copy, so no read makes
+  more than four jobs. A group of four or more copies therefore gets at least
+  two jobs from every walker cycle it uses. The walker never starts two groups
+  in one cycle.
+* The job queue has ten entries. The walker issues a read only when the jobs of
+  that read, added to the jobs queued and in flight, come to at most eleven.
+  That total is kept in a register. The queue pops at least once before the
+  jobs arrive three edges later, because a stack hole lasts a single cycle, so
+  it never overflows. A fixed reserve of four jobs without that headroom lets
+  long lists fill both read stages while the queue runs dry, and the lanes then
+  fall below two copies per cycle.
 * The header buffer has one port. A group uses it once for the write and once
   for the read, so a four-copy group every two cycles uses it fully. Reads have
-  priority. A write waits in the input register with ``hdr_ready`` low.
-* The input register takes at most one header every two cycles, which matches
-  one four-copy group every two cycles.
+  priority.
+* The ingress has two input registers. A header that arrives while the first
+  one still waits for the port goes into the second, so a read in the write
+  cycle costs the input no cycle. ``hdr_ready`` is low for a cycle after each
+  transfer, so at most one header is taken every two cycles, which matches one
+  four-copy group every two cycles. With a single input register, four-copy
+  groups from an idle engine settle at 12 copies in 7 cycles, because the read
+  of each header lands on the write of the header three places behind it.
 
 Groups of one to three copies are split over pairs by the ordering rules and
 their rate is not specified.
@@ -354,6 +365,29 @@ description.
 
 All crossings and asynchronous inputs are bounded by one core period in the
 constraints.
+
+Size
+====
+
+The plan put the block at about 50,000 instances, and ``PUSH_DEPTH`` was to be
+set, within 3 to 5, to the count nearest that. The first synthesis of the full
+RTL (every register kept as written, LVT and RVT cells at SS) gave these
+counts:
+
+============  =========  =========  ======================  =====================
+PUSH_DEPTH    Instances  Registers  Standard cells (um2)    With macros (um2)
+============  =========  =========  ======================  =====================
+3             27,720     7,280      4,340                   17,006
+4             28,488     7,464      4,475                   17,142
+5             29,473     7,650      4,593                   17,259
+============  =========  =========  ======================  =====================
+
+All three lie well below the estimate, because the estimate counted about
+0.12 um2 a cell for 50,000 cells and the logic came out smaller. We build with
+``PUSH_DEPTH`` = 5, the setting nearest 50,000, and add no logic to reach a
+size. A copy is then 608 bits (544 of header and 64 of descriptor), and the
+east edge carries 1,218 output pins. Scan, clock tree, repair buffers and taps
+add to the count in the layout, and the run records give that figure.
 
 Floorplan
 =========

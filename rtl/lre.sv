@@ -3,7 +3,7 @@
 // lookup and the branch walker turn their replication group into copy jobs.
 // Two rewrite lanes take one job each per cycle and drive the copies east.
 module lre #(
-  parameter int PUSH_DEPTH = 4,
+  parameter int PUSH_DEPTH = 5,
   parameter int HW = 384 + 32 * PUSH_DEPTH
 ) (
   // Clocks and resets

@@ -4,7 +4,7 @@
 // group's header and registers a one-hot shift select, and at edge 11 the output
 // register takes the header shifted by that select.
 module lre_lane #(
-  parameter int PUSH_DEPTH = 4,
+  parameter int PUSH_DEPTH = 5,
   parameter int HW = 384 + 32 * PUSH_DEPTH
 ) (
   input  logic clk,

@@ -5,7 +5,7 @@
 // A TBL_CMD write lends the addressed memory one cycle (table_request) and is
 // acknowledged only after the word is written or its raw contents are captured.
 module lre_regs #(
-  parameter int PUSH_DEPTH = 4
+  parameter int PUSH_DEPTH = 5
 ) (
   input  logic core_clk,
   input  logic core_rst,
