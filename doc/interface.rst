@@ -56,7 +56,8 @@ The copy ports are valid-only: egress queuing never stalls the engine.
 ``copyN_valid`` is high for one cycle per copy, and ``copyN_header`` and
 ``copyN_desc`` are valid in that cycle. When both lanes are valid, lane 0
 carries the older copy. When only one copy leaves in a cycle it is on lane 0.
-Header and descriptor keep their last values while valid is low.
+Header and descriptor keep their last values while valid is low, through a
+core reset too, and are unknown after power-up until the first copy.
 
 Register port
 -------------
@@ -72,8 +73,9 @@ The handshake is four-phase on reg_clk:
 #. The engine drops ``reg_ack``. The initiator may raise the next request once
    it has seen ``reg_ack`` low.
 
-A transfer takes about six reg_clk cycles. Writes to unmapped addresses are
-ignored and reads of them return zero.
+A transfer takes about six reg_clk cycles. Addresses 0x000 to 0x03C with
+``reg_addr[1:0]`` = 0 are decoded. Every other address, misaligned ones
+included, is unmapped: writes are ignored and reads return zero.
 
 Registers
 =========
@@ -91,9 +93,12 @@ Address  Name          Access  Fields
 0x018    TBL_DATA2     RW      table data bits 95:64
 0x01C    TBL_DATA3     RW      table data bits 127:96
 0x020    TBL_CMD       RW      [8:0] word index, [13:12] table, [16] write;
-                               a write starts the access
+                               a write starts the access; reads return the
+                               fields last written
 0x024    ERR_INJECT    RW      [8:0] bit A, [9] enable A, [24:16] bit B,
-                               [25] enable B, [31] target header buffer
+                               [25] enable B, [31] target header buffer;
+                               reads return the fields, enables cleared
+                               once used
 0x030    ECC_GROUP     RW      [15:0] corrected, [31:16] uncorrectable
 0x034    ECC_BRANCH    RW      as ECC_GROUP
 0x038    ECC_STACK     RW      as ECC_GROUP, both lanes

@@ -200,8 +200,11 @@ corrected error                                normal copy
 =============================================  ====================================
 
 Every corrected and every uncorrectable codeword that is used is counted in the
-ECC counters of its memory. Unused halves of a word are not decoded for
-counting.
+ECC counters of its memory. Used means the selected half of a group word, the
+entries of a branch word that become jobs, the stack word of a branch copy, and
+all four quarters of every header word read, the header of an empty group
+included. Unused halves, the stack read beside a local, unrewritten or discard
+job, and table reads from the register port are not counted.
 
 Ordering
 ========
@@ -320,8 +323,9 @@ after it rises.
 =============  =================================================================
 Reset          What it clears
 =============  =================================================================
-core_rst_n     input register, ring and FIFO (all headers in them are dropped),
-               group queue, walker, job queue, lanes and outputs, register file,
+core_rst_n     input registers, ring and FIFO (all headers in them are dropped),
+               group queue, walker, job queue, lanes and the copy valids (copy
+               headers and descriptors keep their values), register file,
                error injection, counters, the acknowledge level. Table contents
                and TBL_DATA0 to TBL_DATA3 are kept. ``hdr_ready`` is low during
                the reset.

@@ -1,0 +1,124 @@
+=============
+Design review
+=============
+
+The plan was given to reviewers who had no part in it, each looking for one
+kind of fault across the whole design: ordinary operation; limits, errors and
+mode changes; budgets. A second reading of the plan against the requirements
+added three more cases (R11 to R13). Each row gives the failing case as it was
+shown, its severity, what changed, and the test or run that covers it. Bench
+runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - Header reads issued by the walker outrun the single next-header
+       register. After a 16-branch group, 4-branch groups A, B and C start at
+       edges 7, 9 and 11, but the lanes hold A's header until 14, so a header
+       is overwritten and copies carry another packet's header.
+     - blocks the rate, corrupts copies
+     - The header read is issued from the lane side, when a group's first job
+       leaves the job queue. A job pair never starts two groups. Idle latency
+       stays at 11.
+     - ``test=ordering``, every copy's header checked
+   * - DR2
+     - A short group queue fed at ingress leaves the 64-header buffer unused. A
+       1,024-branch group keeps the lanes busy for 512 cycles, and after a few
+       headers ``hdr_ready`` drops with the buffer nearly empty.
+     - costs a redesign
+     - A 64-entry group-index FIFO in flops beside the header ring feeds the
+       lookup whenever the group queue has room. The idle path bypasses it.
+     - ``test=fill``
+   * - DR3
+     - An eight-entry job queue reaches 2.0 copies per cycle only with
+       same-cycle credit. With a registered free count, four-entry lists from
+       odd entries, five-entry lists and bud groups give 1.82.
+     - blocks the rate
+     - Ten entries.
+     - ``test=workload`` (copy_rate 2.0)
+   * - DR4
+     - A reset during a register transfer acknowledges with cleared data, and a
+       register reset in mid-request lets the core capture a half-cleared
+       command.
+     - blocks the reset tests
+     - Only the request and acknowledge levels are reset. The held command and
+       the read data are not. The core also waits 32 cycles after its own reset
+       before it looks at the request level, so a request that it served just
+       before the reset is not served twice.
+     - ``test=core_reset``, ``test=reg_reset``, ``test=both_resets``
+   * - DR5
+     - Two flips in a group count give 512 copies or none, and two flips in a
+       push count give a shift beyond the mux.
+     - costs a redesign
+     - An uncorrectable group entry gives one marked, unrewritten copy at the
+       normal latency. An uncorrectable stack word or a push count above
+       ``PUSH_DEPTH`` gives push count 0 and a marked copy.
+     - ``test=errors``, ``test=ecc_sweep``
+   * - DR6
+     - The latency goals see one value per run, so a varying or 14-cycle
+       latency can pass.
+     - false pass
+     - Every idle-engine run prints the maximum and minimum first-copy latency
+       over all its headers, and the goals read those.
+     - ``test=latency``, ``test=errors`` (each prints both figures)
+   * - DR7
+     - ``cells = 100000`` lets the size check pass up to 150,000 cells.
+     - minor
+     - No change. Synthesis settings alone move the count by half, so the
+       ceiling is twice the estimate. The count of each ``PUSH_DEPTH`` tried is
+       recorded.
+     - the synthesis run record (runs/)
+   * - DR8
+     - Sign-off counts each SRAM's power twice, because the fakeram Liberty
+       carries its own clock energy (about 3 mW at 1.1 GHz).
+     - blocks the IR target
+     - Sign-off reads run-time copies of the fakeram Liberty without power
+       groups, timing unchanged. A check of the project compares their timing
+       with the kit's.
+     - ``make check-macro-liberty`` and its bad-input case, in CI
+   * - DR9
+     - A 40 um band does not fit the outline that 52% gives.
+     - costs a floorplan redesign
+     - The band is sized from its wires, about 600 at 36 tracks per um, so
+       25 um. The floorplan script computes it and stops below that.
+     - the floorplan script, and ``make check-floorplan`` in CI
+   * - DR10
+     - The ECO margin does not cover the XOR ban. A (128,120) decode is seven
+       XOR levels, and SLVT to LVT adds 40 to 89 ps against a 50 ps margin.
+     - costs a redesign later
+     - Synthesis maps to LVT and RVT, and repair promotes to SLVT by slack
+       only. The banned-cell count is reported at every layout and kept under
+       10%.
+     - the banned-cell count in each run record
+   * - R11
+     - An empty group (count 0, no bud) made no job, so no header read. The
+       next group's first job read the empty group's header, and every later
+       packet was off by one.
+     - corrupts copies
+     - The walker queues a discard job for an empty group. It reads and frees
+       the header slot and sends nothing.
+     - ``test=ordering`` (empty group between two normal groups)
+   * - R12
+     - Groups A (5 copies), B (2) and C (4) back to back. Pairs (A5, B1) and
+       (B2, C1) leave in consecutive cycles, so header C replaces B in the
+       shared next-header register before lane 0 takes it, and B2 leaves with
+       C's header.
+     - corrupts copies
+     - A pair that starts a group may not hold a job of the previous group that
+       is the first of that group in its lane. That job leaves alone.
+     - ``test=ordering`` (groups of 5, 2 and 4 copies)
+   * - R13
+     - IR drop is signed off at one bump alignment, but the block is placed
+       eight times. At a 50 um shift the rails' bumps change places.
+     - may miss the IR target in the chip
+     - Integration places every engine at the same offset to the bump array,
+       modulo the 100 um period of one rail, in the same orientation. The
+       integration notes make this a placement rule.
+     - integration notes
