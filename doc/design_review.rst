@@ -5,7 +5,9 @@ Design review
 The plan was given to reviewers who had no part in it, each looking for one
 kind of fault across the whole design: ordinary operation; limits, errors and
 mode changes; budgets. A second reading of the plan against the requirements
-added three more cases (R11 to R13). Each row gives the failing case as it was
+added three more cases (R11 to R13). The changes that followed (two input
+registers, the walker's credit, the pair rules, the crossing's wait after a
+core reset) were reviewed again in the same way, which gave R14 to R23. Each row gives the failing case as it was
 shown, its severity, what changed, and the test or run that covers it. Bench
 runs are named by their plusargs.
 
@@ -49,7 +51,7 @@ runs are named by their plusargs.
        command.
      - blocks the reset tests
      - Only the request and acknowledge levels are reset. The held command and
-       the read data are not. The core also waits 32 cycles after its own reset
+       the read data are not. The core also waits 64 cycles after its own reset
        before it looks at the request level, so a request that it served just
        before the reset is not served twice.
      - ``test=core_reset``, ``test=reg_reset``, ``test=both_resets``
@@ -122,3 +124,53 @@ runs are named by their plusargs.
        modulo the 100 um period of one rail, in the same orientation. The
        integration notes make this a placement rule.
      - integration notes
+   * - R14
+     - With an idle engine, a register table access that takes the group table at edge 1, a branch macro at edge 4 or the stacks at edge 7 delays the first copy to 12 edges, while the specification said 11 whatever happens.
+     - wrong claim
+     - The specification gives 12 edges in that case (within the limit of 13) and says the index waits in the FIFO.
+     - not yet tested (listed)
+   * - R15
+     - The synchronous reset reaches the registers one edge after the synchronized reset rises, so a header could be taken at that edge and dropped, and a copy could leave or change the output registers during the reset.
+     - breaks a reset rule
+     - ``hdr_ready``, the copy valids and the output registers' load are masked by the synchronized reset. The specification names the last edge at which a transfer can happen.
+     - ``test=core_reset``, ``test=both_resets``
+   * - R16
+     - Header error injection under traffic had two rules for its target: the first write after the core performs the write, or the first write after the acknowledge.
+     - open outcome
+     - The first header written after the core performs the ERR_INJECT write.
+     - specification only
+   * - R17
+     - A stack write goes to both lanes, and it was open which copy gets the injected flips and how ECC_STACK counts.
+     - open outcome
+     - Both copies get the same word and each lane's decode counts.
+     - ``test=errors``
+   * - R18
+     - The job queue's safety argument said a pop always comes before the jobs of a read arrive, which a stack hole at the pop edge contradicts.
+     - wrong argument
+     - The argument counts the arrival edge and every job the walker emits. An assertion checks the occupancy.
+     - walker assertion, every bench run
+   * - R19
+     - A four-branch list from an odd entry gives three jobs and then one, so the claim of at least two jobs every walker cycle was false.
+     - wrong claim
+     - The specification says two on average and names the tightest case.
+     - ``test=workload``
+   * - R20
+     - Flips in the unused data bits of an entry had no stated outcome.
+     - open outcome
+     - They are covered by the code like every data bit. Header word bits 511:480 belong to no codeword.
+     - ``test=ecc_sweep``
+   * - R21
+     - The 32-cycle wait after a core reset left 5.5 ns of margin against a served request being served again.
+     - margin
+     - The wait is 64 cycles, about 35 ns of margin.
+     - ``test=core_reset``
+   * - R22
+     - After a core reset ``reg_ack`` can fall while ``reg_req`` is high, and a request held through a register reset is served again.
+     - open outcome
+     - Both are stated in the interface description.
+     - ``test=core_reset``, ``test=reg_reset``
+   * - R23
+     - STATUS idle, the ring count and the unnamed addresses in the decoded range had no definition.
+     - open outcome
+     - Defined in the register table.
+     - ``test=registers``

@@ -86,7 +86,8 @@ Every register is 32 bits on a 4-byte address. Addresses are byte addresses.
 Address  Name          Access  Fields
 =======  ============  ======  ===================================================
 0x000    ID            RO      [31:16] 0x4C52, [15:8] version 1, [7:0] PUSH_DEPTH
-0x004    STATUS        RO      [0] engine idle, [14:8] headers in the ring (0 to 64)
+0x004    STATUS        RO      [0] engine idle, [14:8] headers in the ring (0 to 64),
+                               not counting the input registers
 0x008    COPY_COUNT    RW      copies sent, wraps; any write clears it
 0x010    TBL_DATA0     RW      table data bits 31:0
 0x014    TBL_DATA1     RW      table data bits 63:32
@@ -105,7 +106,10 @@ Address  Name          Access  Fields
 0x03C    ECC_HEADER    RW      as ECC_GROUP
 =======  ============  ======  ===================================================
 
-The ECC counters saturate at 0xFFFF and any write clears the register. All
+The engine is idle (STATUS[0]) when the input registers, the ring, the group
+lookup, the walker and the job queue are all empty. Copies already taken by
+the lanes can still leave up to four cycles later. The ECC counters saturate at
+0xFFFF and any write clears the register. All
 registers reset to zero with the core, apart from ID and TBL_DATA0 to
 TBL_DATA3. These keep their contents through a core reset and are unknown after
 power-up until they are written or loaded by a table read.
@@ -126,7 +130,9 @@ Table  Memory           Word index    Write data in TBL_DATA
 
 A write of TBL_CMD with bit 16 set encodes TBL_DATA into codewords, applies
 ERR_INJECT when it is enabled for tables, and writes the word. A write to table
-2 or 3 writes both lanes' copies of the stack. A write of TBL_CMD with bit 16
+2 or 3 writes both lanes' copies of the stack in the same cycle, with the same
+word, injected flips included, so both lanes see the same error and each
+lane's decode counts in ECC_STACK. A write of TBL_CMD with bit 16
 clear reads the raw 128-bit word, codewords with their check bits, into
 TBL_DATA0 to TBL_DATA3 (tables 2 and 3 read their own lane's copy). Index bits
 above a table's size are ignored. The access is complete before the TBL_CMD
@@ -135,10 +141,13 @@ write is acknowledged.
 Error injection
 ---------------
 
-ERR_INJECT flips bits of the next memory word written. With bit 31 clear it
-acts on the next table write, and bit positions count in the 128-bit word
+ERR_INJECT flips bits of the next memory word written after the core performs
+the ERR_INJECT write, which happens a few core cycles before ``reg_ack``
+rises. With bit 31 clear it acts on the next table write, and bit positions count in the 128-bit word
 (positions above 127 flip nothing). With bit 31 set it acts on the next header
 written into the header buffer, and positions count in the 512-bit header word.
+Bits 511:480 of the header word belong to no codeword, so flips there change
+nothing that is read or counted.
 Enable A flips bit A and enable B flips bit B, and a bit named by both is
 flipped once. Both enables clear when the write happens. One flip in a codeword
 is corrected and counted; two flips in one codeword are counted as
@@ -156,8 +165,8 @@ table write while traffic reads the same entry           lookups issued before t
 table read while traffic runs                            raw word at the time of the read; traffic slows
                                                           by one cycle's issue in that unit
 register write and header traffic in the same cycle      independent; the order is free
-ERR_INJECT written while a write is in progress          takes effect from the next write that starts
-                                                          after the ERR_INJECT write is acknowledged
+ERR_INJECT written while headers stream in               acts on the first header written into the ring
+                                                          after the core performs the ERR_INJECT write
 counter write and an error in the same cycle             the clear wins; the error is lost
 two copies and a COPY_COUNT write in the same cycle      the clear wins
 header offered while the ring is full                    ``hdr_ready`` stays low until a slot is freed
@@ -166,13 +175,17 @@ core reset after the core served the request             the transfer may still 
                                                           true data, up to three reg_clk cycles after the
                                                           reset starts; if its acknowledge was not seen
                                                           the core serves it again after the reset (a
-                                                          repeated table write or read, same outcome,
-                                                          but a repeated write carries no injected
-                                                          flips because the reset clears ERR_INJECT)
-register reset with a request pending                    ``reg_ack`` is low during the reset; the request
-                                                          is dropped, and whether the core served it is
-                                                          not visible; the first request after the reset
-                                                          is served normally
+                                                          repeated table write or read; a repeated
+                                                          write carries no injected flips because the
+                                                          reset clears ERR_INJECT, and a repeated read
+                                                          of a register returns its value after the
+                                                          reset); ``reg_ack`` can then fall while
+                                                          ``reg_req`` is still high
+register reset with a request pending                    ``reg_ack`` is low during the reset; whether the
+                                                          core served the request is not visible; a
+                                                          request still held on ``reg_req`` when the
+                                                          reset ends is taken as a new one and served
+                                                          (again, if it was served before)
 core reset with headers in the engine                    every header in the engine is dropped, partly
                                                           sent groups end without their last copy;
                                                           tables keep their contents
@@ -182,7 +195,11 @@ Resets
 ======
 
 A reset must be held low for at least 50 ns with both clocks running. It takes
-effect two cycles of its own clock after the port falls. After the port rises,
+effect two cycles of its own clock after the port falls. Counting core_clk
+edges after ``core_rst_n`` falls, the second edge is the last at which a header
+can be taken or a copy can leave. From the third edge on, ``hdr_ready`` and the
+copy valids are low and the copy headers and descriptors hold. After the port
+rises,
 the logic leaves reset two cycles later. ``hdr_ready`` rises at the third
 core_clk edge after the rise, so the first header is taken at the fourth. A
 request held on ``reg_req`` is taken at the third reg_clk edge after the rise.

@@ -70,7 +70,9 @@ Code           data bits   check  memory       use
 =============  ==========  =====  ==========  =================================
 
 A 128-bit table word holds entry ``2w`` in bits 63:0 and entry ``2w+1`` in bits
-127:64. Unused data bits are written as zero and are not checked.
+127:64. Unused data bits are written as zero and are covered by the code like
+every other data bit, so one flip there is corrected and two make the entry
+uncorrectable.
 
 Group entry
 -----------
@@ -236,7 +238,11 @@ First-copy latency
 With the engine idle, the first copy leaves 11 edges after its header is
 accepted, whatever the push count, bud flag or error. Edge 0 is the clock edge
 at which ``hdr_valid`` and ``hdr_ready`` are both high, and the copy is valid
-at the port after edge 11.
+at the port after edge 11. A table access from the register port that takes
+the group table at edge 1, a branch macro at edge 4 or the stacks at edge 7
+delays the copy by one cycle, to 12 edges. At edge 1 the group index then
+waits in the FIFO. Register transfers are at least 40 ns apart, so no header
+meets more than one such hole.
 
 ======  ============  ============================================================
 Edge    Unit          Work
@@ -267,14 +273,20 @@ counting the local copy, with any list start and any mix of push counts.
 * The walker reads one word from each branch macro per cycle, which gives four
   entries from an even entry and three from an odd one. The first read of a bud
   group takes at most three branches besides the local copy, so no read makes
-  more than four jobs. A group of four or more copies therefore gets at least
-  two jobs from every walker cycle it uses. The walker never starts two groups
-  in one cycle.
+  more than four jobs. A group of four or more copies therefore gets two jobs
+  per walker cycle on average. The tightest case is a four-branch list from an
+  odd entry, which takes three jobs and then one. The walker never starts two
+  groups in one cycle.
 * The job queue has ten entries. The walker issues a read only when the jobs of
   that read, added to the jobs queued and in flight, come to at most eleven.
-  That total is kept in a register. The queue pops at least once before the
-  jobs arrive three edges later, because a stack hole lasts a single cycle, so
-  it never overflows. A fixed reserve of four jobs without that headroom lets
+  That total is kept in a register, and every job the walker emits counts in
+  it, local, error and discard jobs included. The occupancy after an edge is
+  the occupancy before it plus the jobs pushed less the jobs popped at that
+  edge. Between a read and the edge at which its jobs arrive, that arrival edge
+  included, the queue pops at least once, because a stack hole lasts a single
+  cycle (both lanes' stack copies are written in the same cycle). So the
+  occupancy never exceeds ten, and an assertion in the walker checks it. A
+  fixed reserve of four jobs without that headroom lets
   long lists fill both read stages while the queue runs dry, and the lanes then
   fall below two copies per cycle.
 * The header buffer has one port. A group uses it once for the write and once
@@ -360,9 +372,12 @@ reset ahead of the engine never sees an acknowledge it did not ask for.
 A core reset can come just after the core served a request. The acknowledge
 may then still reach ``reg_ack``, and the initiator drops ``reg_req`` while the
 core is in reset. To avoid serving that request a second time, the core waits
-32 core_clk cycles after its reset ends before it looks at the request level.
+64 core_clk cycles after its reset ends before it looks at the request level.
 This covers an initiator that drops ``reg_req`` within three reg_clk cycles of
-seeing ``reg_ack``. TBL_DATA0 to TBL_DATA3 keep their contents through a core
+seeing ``reg_ack``. The worst case is about 73 ns from the start of the reset
+(two acknowledge synchronizer stages, ``reg_ack``, three cycles of the
+initiator, the request level flop and the two request synchronizer stages),
+and a reset of the minimum length plus the wait gives 108 ns. TBL_DATA0 to TBL_DATA3 keep their contents through a core
 reset, so that a TBL_CMD write served again after the reset writes the same
 word. The outcome of a reset in each phase is listed in the interface
 description.

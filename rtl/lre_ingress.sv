@@ -74,6 +74,12 @@ module lre_ingress
   end
 
   // Ring pointers and hdr_ready
+  // The reset also masks the registered ready, so that no header is taken at
+  // the first edge of a core reset, before the register itself has cleared.
+  logic ready_register;
+
+  assign hdr_ready = ready_register && !rst;
+
   // Every header taken in needs a free slot, so the waiting headers count against the ring.
   logic held_next;
   logic spare_next;
@@ -89,14 +95,14 @@ module lre_ingress
     if (rst) begin
       held <= 1'b0;
       spare_held <= 1'b0;
-      hdr_ready <= 1'b0;
+      ready_register <= 1'b0;
       write_slot <= '0;
       read_slot <= '0;
       ring_count <= '0;
     end else begin
       held <= held_next;
       spare_held <= spare_next;
-      hdr_ready <= !accept && !spare_next && count_next + 7'(held_next) < 7'(SLOTS);
+      ready_register <= !accept && !spare_next && count_next + 7'(held_next) < 7'(SLOTS);
       if (ring_write) write_slot <= write_slot + 1'b1;
       if (header_read) read_slot <= read_slot + 1'b1;
       ring_count <= count_next;

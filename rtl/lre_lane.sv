@@ -366,9 +366,15 @@ module lre_lane #(
   // Edge 11: output register
   logic copy_clk;
 
+  // During a core reset the header and descriptor hold, and no copy leaves,
+  // from the first edge of the reset on.
+  logic valid_register;
+
+  assign copy_valid = valid_register && !rst;
+
   lre_clock_gate u_copy_gate (
     .clk(clk),
-    .enable(build_copy),
+    .enable(build_copy && !rst),
     .test_enable(scan_en),
     .gated_clk(copy_clk)
   );
@@ -380,9 +386,9 @@ module lre_lane #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      copy_valid <= 1'b0;
+      valid_register <= 1'b0;
     end else begin
-      copy_valid <= build_copy;
+      valid_register <= build_copy;
     end
   end
 

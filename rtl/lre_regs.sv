@@ -71,7 +71,7 @@ module lre_regs #(
   localparam logic [31:0] ID_VALUE = {16'h4C52, 8'd1, 8'(PUSH_DEPTH)};
 
   // Hold-off after a core reset, in core cycles
-  localparam int HOLDOFF_W = 5;
+  localparam int HOLDOFF_W = 6;
 
   logic request_level;
   logic command_write;
@@ -117,9 +117,10 @@ module lre_regs #(
     .sync_out(request_synced)
   );
 
-  // We wait 32 cycles after a core reset before serving. A transfer that was
+  // We wait 64 cycles after a core reset before serving. A transfer that was
   // acknowledged just before the reset must have its request dropped by then,
-  // or we would serve it a second time and send a stale acknowledge.
+  // or we would serve it a second time and send a stale acknowledge. The worst
+  // case needs about 73 ns from the reset, and 55 + 64 cycles give 108 ns.
   assign ready = &holdoff;
 
   always_ff @(posedge core_clk) begin
