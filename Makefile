@@ -2,6 +2,8 @@
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/sim.mk
+include ci.mk
 
 NUM_CORES = 8
 export FLOW_HOME
@@ -22,7 +24,8 @@ define stage_report
 	done
 endef
 
-.PHONY: floorplan place cts route final gds signoff early check-floorplan check-floorplan-case picture power-sources clean-layout
+.PHONY: floorplan place cts route final gds views signoff early check-floorplan check-floorplan-case \
+  check-targets check-targets-case picture power-sources clean-layout
 
 floorplan: synth layout-inputs
 	$(call layout_stage,2_floorplan,do-1_synth do-floorplan,$(SYNTH_NETLIST) $(FLOW_FILES) \
@@ -43,12 +46,16 @@ route: cts
 
 final: route
 	$(call layout_stage,6_final,do-finish,$(LAYOUT_RESULTS)/5_route.odb $(FLOW_FILES) flow/final_pre.tcl)
-	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_DIR)/final.odb
-	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	cp -p $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_DIR)/final.odb
+	cp -p $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
 
+# The GDS is merged again only for a new database, so that a sign-off run reading it is left alone
 gds: final
-	$(ORFS) do-gds
-	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+	@if [ $(LAYOUT_DIR)/final.gds -nt $(LAYOUT_DIR)/final.odb ]; then \
+	  echo "gds: final.odb unchanged"; \
+	else \
+	  $(ORFS) do-gds && cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds; \
+	fi
 
 # Floorplan and scan targets of the placed design
 check-floorplan: place
@@ -58,9 +65,40 @@ check-floorplan: place
 check-floorplan-case:
 	! tclsh scripts/check_floorplan.tcl tests/cases/floorplan_bad.def tests/cases/floorplan_bad_chains.tsv flow/config.mk
 
-picture: place
-	QT_QPA_PLATFORM=offscreen LRE_DEF=$(LAYOUT_DIR)/placed.def LRE_PNG=$(LAYOUT_DIR)/placed.png \
+# Outline, starting utilization, SLVT share and banned cells of the final layout
+check-targets: final
+	tclsh scripts/check_targets.tcl $(LAYOUT_RESULTS)/2_floorplan.def $(LAYOUT_DIR)/final.def flow/config.mk
+
+# The check must fail on each target, from a floorplan and a final layout that break them
+check-targets-case:
+	! tclsh scripts/check_targets.tcl tests/cases/targets_bad_floorplan.def tests/cases/targets_bad_final.def \
+	  flow/config.mk > build/check_targets_case.log
+	test $$(grep -c "^FAIL" build/check_targets_case.log) -eq 4
+
+# Picture of the final layout, small enough to commit beside a run record
+picture: final
+	QT_QPA_PLATFORM=offscreen LRE_DEF=$(LAYOUT_DIR)/final.def LRE_PNG=$(LAYOUT_DIR)/final_full.png \
 	  openroad -no_init -exit scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	python3 scripts/png_quantize.py $(LAYOUT_DIR)/final_full.png $(LAYOUT_DIR)/final.png
+
+# Hand-off views, each written from the final database in a session of its own
+VIEWS_DIR = $(CURDIR)/build/lre/views
+VIEW_CORNERS = SS TT FF
+
+views: gds
+	mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/lre.gds
+	for view in lef netlist spef; do \
+	  $(call LAYOUT_VIEW,$$view,SS,func) > $(VIEWS_DIR)/$$view.log 2>&1 || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  $(call LAYOUT_VIEW,lib,$$corner,func) > $(VIEWS_DIR)/lib_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(call LAYOUT_VIEW,sdc,SS,$$mode) > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	rm -f $(VIEWS_DIR)/constraints_*.tcl
+	ls $(VIEWS_DIR)
 
 # Supply feed points for the IR check, from the floorplan
 power-sources: floorplan

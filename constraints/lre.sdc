@@ -106,16 +106,21 @@ if {$lre_mode eq "shift"} {
 }
 set_input_delay {*}$core_edge -max $scan_max [get_ports $core_scan_in]
 set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_edge -max $scan_max [get_ports $core_scan_out]
-set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$reg_edge -max $scan_max [get_ports {scan_in[16]}]
 set_input_delay {*}$reg_edge -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$reg_edge -max $scan_max [get_ports {scan_out[16]}]
+# In func scan_out only repeats the last flop of its chain, and it keeps the
+# copy outputs' budget there, which the sign-off configuration states.
+if {$lre_mode eq "func"} {
+  set scan_out_max 455
+} else {
+  set scan_out_max $scan_max
+}
+set_output_delay {*}$core_edge -max $scan_out_max [get_ports $core_scan_out]
+set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
+set_output_delay {*}$reg_edge -max $scan_out_max [get_ports {scan_out[16]}]
 set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[16]}]
 
-# In func the chains do not shift, so scan_in is held like scan_en. scan_out
-# keeps the full core period as its budget, which the last flop of a chain
-# meets without help.
+# In func the chains do not shift, so scan_in is held like scan_en
 if {$lre_mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_in[*]}]
 }
@@ -125,16 +130,18 @@ if {$lre_mode eq "flow"} {
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 
   # scan_en is free in the flow only so that the shift paths through scan_in
-  # and from flop to flop are timed and get hold repair. Its own paths to the
-  # flops and clock gates are cut, because it never changes within a shift
-  # cycle and both sign-off modes hold it.
-  set_false_path -from [get_ports scan_en]
+  # and from flop to flop are timed and get hold repair. It never changes
+  # within a shift cycle, so its own paths to the flops and clock gates get the
+  # shift budget (half the 10 ns shift period) instead of the core period.
+  set_max_delay 5000 -from [get_ports scan_en]
 }
 
 # Resets
 # core_rst_n and reg_rst_n are asynchronous at the port and reach only the
 # first stage of their own reset synchronizer. They are bounded by one core
 # period, and hold is not checked because the synchronizer takes either value.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 

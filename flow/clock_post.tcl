@@ -1,64 +1,62 @@
-# SRAM clocks back on the tree, then timing repair with the constraints read again
-
-set block [ord::get_db_block]
-
-# Leaf nets of a clock before any clock gate: driven by a tree buffer and loading flop clock pins
-proc leaf_nets {root_net} {
-  set leaves {}
-  set pending [list $root_net]
-  while {$pending ne {}} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set has_flops 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDF* $master]} {
-        set has_flops 1
-      } elseif {[string match BUF* $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-    if {$has_flops && [$net getFirstOutput] ne "NULL"} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-# Each SRAM joins the leaf whose driver is nearest its clock pin
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name net_name
-  set inst [$block findInst $inst_name]
-  set pin [$inst findITerm clk]
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf [leaf_nets [$block findNet $net_name]] {
-    lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 940 "no leaf of $net_name for $inst_name"
-  }
-  $pin connect $best
-  puts [format "SRAM %s clocked from %s, %.1f um from its driver" $inst_name [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
-}
+# SRAM clocks, then timing repair with the constraints read again
 
 # Port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1
 source $::env(LRE_SDC)
 estimate_parasitics -placement
+
+proc rise_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# The SRAMs stay on the register tree, which gives each a leaf buffer of its own. One
+# clocked late by a long wire needs a string of hold buffers on every input, and one
+# clocked early takes the time from its address paths, so both are stopped here.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set max_distance 15.0
+set max_offset 30.0
+
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set arrival [rise_arrival $pin]
+  if {$arrival ne ""} {
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+}
+set mean [expr {$sum / $count}]
+puts [format "Mean clock arrival at %d core_clk registers: %.1f ps" $count $mean]
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$macro findITerm clk]
+  set net [$clock_pin getNet]
+  set driver [[$net getFirstOutput] getInst]
+  set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+  set pin_box [$clock_pin getBBox]
+  lassign [$driver getLocation] x y
+  set distance [expr {double(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / $dbu}]
+  set arrival [rise_arrival [get_pins [$macro getName]/clk]]
+  set offset [expr {$arrival - $mean}]
+  puts [format "SRAM %-28s clock from %s (%s, %d loads), %.1f um away, arrival %.1f ps (%+.1f)" \
+    [$macro getName] [$driver getName] [[$driver getMaster] getName] $loads $distance $arrival $offset]
+  if {$loads != 1 || $distance > $max_distance || abs($offset) > $max_offset} {
+    utl::error FLW 940 [format "clock of %s: %d loads, %.1f um from its buffer, %+.1f ps from the mean" \
+      [$macro getName] $loads $distance $offset]
+  }
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

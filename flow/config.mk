@@ -46,7 +46,9 @@ export POST_CTS_TCL = $(LRE_FLOW_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Repair leaves 50 ps of setup slack where it can, for the kit update's ECO to spend on the
+# SEC-DED trees and the east-bound buses. It cost 15 um2 on the routed block.
+export SETUP_SLACK_MARGIN = 50
 
 # Routing
 export MIN_ROUTING_LAYER = M2

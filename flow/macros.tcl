@@ -40,39 +40,50 @@ set table_height [expr {double([[$group_table getMaster] getHeight]) / $dbu}]
 
 # Every gap beside a macro is either closed or holds rows of 14 um, since shorter rows
 # get no tap cell; that also leaves more than 10 um of routing in front of a pin edge.
+# Macros that stand back to back keep a closed gap just under two row halos, so that no
+# row fits in it and their obstructions and supply bars stay apart.
 set halo $::env(MACRO_ROWS_HALO_X)
 set channel [expr {14.0 + 2 * $halo}]
-set west_column $channel
+set closed [expr {2 * $halo - 0.054}]
 
-# The south row is the wider one; its spare width is shared by the group channel and the east column
+# North row, west to east: header buffers 0 and 1 both facing west, lane 0's stacks.
+# South row: group table, branch tables, lane 1's stacks. The east column gets half
+# of what the fuller row leaves, and the other half widens the west side.
 set core_width [expr {$core_x1 - $::core_x0}]
-set south_spare [expr {$core_width - $west_column - 5 * $table_width - 2 * $channel - 2 * $channel}]
-if {$south_spare < 0} {
-  utl::error FLW 921 [format "south macro row needs %.2f um more width" [expr {-$south_spare}]]
+set north_spare [expr {$core_width - 2 * $header_width - 2 * $table_width - 4 * $channel - $closed}]
+set south_spare [expr {$core_width - 5 * $table_width - 5 * $channel - $closed}]
+set spare [expr {min($north_spare, $south_spare)}]
+if {$spare < 0} {
+  utl::error FLW 921 [format "macro rows need %.2f um more width" [expr {-$spare}]]
 }
-set east_column [expr {$channel + $south_spare / 2}]
+set east_column [expr {$channel + $spare / 2}]
 
 # Origins, rounded down, on the 0.054 um site grid in x and the 2.16 um row and M4 track grid in y
 proc snap {value origin step} {
   return [expr {$origin + $step * floor(($value - $origin) / $step + 1e-6)}]
 }
 
-# Lane stacks face each other across their own channel; the left one is mirrored
+# Lane stacks face each other across their own channel; the west one is mirrored
 set stack_east_x [snap [expr {$core_x1 - $east_column - $table_width}] $::core_x0 0.054]
 set stack_west_x [snap [expr {$stack_east_x - $channel - $table_width}] $::core_x0 0.054]
 
-# Branch tables face the walker between them; branch 1 backs onto lane 1's stacks
-set branch1_x [snap [expr {$stack_west_x - $table_width}] $::core_x0 0.054]
+# Branch tables face the walker between them; branch 1 backs onto lane 1's west stack
+set branch1_x [snap [expr {$stack_west_x - $closed - $table_width}] $::core_x0 0.054]
 set branch0_x [snap [expr {$branch1_x - $channel - $table_width}] $::core_x0 0.054]
 
-# Group table faces east into the group channel, header buffer 0 faces the west column
-set group_x [snap [expr {$::core_x0 + $west_column + 0.054}] $::core_x0 0.054]
-set header0_x $group_x
-set header1_x [snap [expr {$header0_x + $header_width + 0.054}] $::core_x0 0.054]
+# Header buffer 1 backs onto lane 0's west stack and faces header buffer 0 across a
+# channel; both take their write data from the ingress logic on their west side
+set header1_x [snap [expr {$stack_west_x - $closed - $header_width}] $::core_x0 0.054]
+set header0_x [snap [expr {$header1_x - $channel - $header_width}] $::core_x0 0.054]
 
-set north_gap [expr {$stack_west_x - $header1_x - $header_width}]
+# Group table faces east into the group channel
+set group_x [snap [expr {$::core_x0 + $channel + 0.054}] $::core_x0 0.054]
+
+set west_gap [expr {$header0_x - $::core_x0}]
+set header_gap [expr {$header1_x - $header0_x - $header_width}]
 set group_gap [expr {$branch0_x - $group_x - $table_width}]
-foreach {gap what} [list $north_gap "header buffers and lane 0 stacks" $group_gap "group table and branch tables"] {
+foreach {gap what} [list $west_gap "west edge and header buffer 0" $header_gap "header buffers" \
+    $group_gap "group table and branch tables"] {
   if {$gap < $channel} {
     utl::error FLW 922 [format "gap between %s is %.2f um, under %.2f" $what $gap $channel]
   }
@@ -92,7 +103,7 @@ proc put_macro {inst x y orientation} {
 }
 
 put_macro $header0 $header0_x $north_y(header) R0
-put_macro $header1 $header1_x $north_y(header) MY
+put_macro $header1 $header1_x $north_y(header) R0
 put_macro $lane0_stack0 $stack_west_x $north_y(table) MY
 put_macro $lane0_stack1 $stack_east_x $north_y(table) R0
 put_macro $group_table $group_x $south_y MY

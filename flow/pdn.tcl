@@ -23,10 +23,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macros: M5 straps down to their M4 supply bars and twice the M7 straps above them
+# Macros: M5 straps down to their M4 supply bars and twice the M7 straps above them.
+# The M5 offset keeps every strap clear of the bar ends (0.048 um and 0.096 um in from the
+# macro's sides, for either width and orientation), where a strap that only partly covers
+# a bar gets no via.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.416 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -146,3 +146,6 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   puts "Scan chain $chain on $clock: [llength [lindex $chains $chain]] flops"
 }
 close $order_file
+
+# The port buffers need their supplies
+global_connect

@@ -17,6 +17,17 @@ name = "shift"
 sdc = ["constraints/lre.sdc"]
 vars = { LRE_MODE = "shift" }
 
+# Scan outputs in func
+# The specification gives the scan ports no budget in func. scan_out still
+# needs an output delay there, so it takes the copy outputs' budget, which the
+# last flop of each chain meets with room.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # SRAMs
 # Both views are run-time copies of the kit's Liberty without power groups, so
 # that each macro counts with the specification's power alone. Their timing is

@@ -1,0 +1,67 @@
+# One hand-off view of the routed block: LRE_VIEW is lef, lib, netlist, spef or sdc
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set view $::env(LRE_VIEW)
+set corner $::env(LRE_CORNER)
+set out $::env(LRE_OUT)
+
+# Libraries of the corner
+foreach vt {LVT RVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+read_db $::env(LRE_DB)
+
+# Constraints after the tree, in the mode that LRE_VIEW_MODE names. A timing view is written without the
+# set_driving_cell lines, since the SS driver would be counted into every arc of the
+# view at every corner, and the top sets its own drivers.
+set mode $::env(LRE_VIEW_MODE)
+set ::env(LRE_MODE) $mode
+set ::clock_tree_built 1
+set channel [open $::env(LRE_SDC)]
+set sdc_text [read $channel]
+close $channel
+if {$view eq "lib"} {
+  regsub -all -line {^\s*set_driving_cell\s.*$} $sdc_text "" sdc_text
+}
+set sdc_copy $out/constraints_${view}_$mode.tcl
+set channel [open $sdc_copy w]
+puts $channel $sdc_text
+close $channel
+source $sdc_copy
+
+# Parasitics from the one set of extraction rules that serves every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+switch $view {
+  lef {
+    write_abstract_lef $out/lre.lef
+  }
+  lib {
+    write_timing_model -library_name lre_$corner -cell_name lre $out/lre_$corner.lib
+  }
+  netlist {
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+          lappend physical [$master getName]
+        }
+      }
+    }
+    write_verilog -remove_cells $physical $out/lre.v
+  }
+  spef {
+    write_spef $out/lre.spef
+  }
+  sdc {
+    write_sdc $out/lre_$mode.sdc
+  }
+  default {
+    error "unknown view $view"
+  }
+}

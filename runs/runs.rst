@@ -1,0 +1,25 @@
+Runs
+====
+
+Each run below has a record of its own beside this table. Slack is in ps.
+Figures marked (est.) are the flow's own, with placement parasitics at SS. The
+others come from sign-off on the extracted layout: setup at SS in ``func``,
+hold at the worst corner. Overflow is the global route's at its end, in gcell
+edges. DRC counts the router's markers and, where the decks ran, the deck's
+markers beyond those of stock blocks. Area is the router's design area, cells
+and macros.
+
+==========================  ===========================  ============  ===  ============  ========  =====  ================
+Run                         Stage reached                WNS           TNS  Hold          Overflow  DRC    Area (um2)
+==========================  ===========================  ============  ===  ============  ========  =====  ================
+``route_base``              GDS, route not closed        +1.7 (est.)   0    +6.4 (est.)   52        5      19,554 (56%)
+``route_sram_hook``         clock tree, nearest net      +20.3 (est.)  0    +20.5 (est.)  \-        \-     \-
+``route_sram_hook``         clock tree, early net        +12.9 (est.)  0    +34.0 (est.)  \-        \-     \-
+``route_clean``             GDS, sign-off groups run     +30.6         0    +1.2 (FF)     66        0      19,048 (54%)
+``route_final``, margin 0   GDS, sign-off groups run     +39.9         0    +4.6 (FF)     52        0      19,280 (55%)
+``route_final``             GDS, sign-off groups run     +78.6         0    +7.8 (FF)     57        0      19,295 (55%)
+==========================  ===========================  ============  ===  ============  ========  =====  ================
+
+``route_base`` and ``route_clean`` used the first synthesis of the full RTL
+(``PUSH_DEPTH`` = 4, 28,488 cells). The ``route_final`` runs used the synthesis
+at ``PUSH_DEPTH`` = 5 (29,264 cells).

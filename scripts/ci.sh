@@ -1,0 +1,44 @@
+#!/bin/bash
+# Landing checks: function and lock, the flow through placement with its gate,
+# equivalence of the placed netlist, early sign-off and the floorplan targets.
+set -u
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED in $(( $(date +%s) - start )) s; last lines of build/ci/$name.log:"
+    tail -25 "build/ci/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+rm -rf build/ci
+mkdir -p build/ci
+
+step function signoff run signoff/lre.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+step place make place
+step placed-gate make check-placed
+step placed-gate-case make check-placed-case
+step placed-netlist make placed-netlist
+step equivalence make eq-layout LAYOUT_NETLIST=build/lre/layout/placed.v
+step macro-liberty make check-macro-liberty
+step macro-liberty-case make check-macro-liberty-case
+step early signoff run signoff/lre.toml --early build/lre/layout/placed.def --out build/ci/early
+step floorplan make check-floorplan
+step floorplan-case make check-floorplan-case
+
+echo
+[ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
