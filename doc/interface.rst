@@ -56,8 +56,10 @@ The copy ports are valid-only: egress queuing never stalls the engine.
 ``copyN_valid`` is high for one cycle per copy, and ``copyN_header`` and
 ``copyN_desc`` are valid in that cycle. When both lanes are valid, lane 0
 carries the older copy. When only one copy leaves in a cycle it is on lane 0.
-Header and descriptor keep their last values while valid is low, through a
-core reset too, and are unknown after power-up until the first copy.
+Header and descriptor keep their last values while valid is low, and are
+unknown after power-up until the first copy. During a core reset they hold from
+the third edge on. A copy built at the second edge of the reset can load them
+there without leaving, since its valid is masked from the third edge.
 
 Register port
 -------------

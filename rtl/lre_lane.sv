@@ -393,13 +393,13 @@ module lre_lane #(
   end
 
   // Checks
-  discard_sends_nothing: assert property (@(posedge clk) disable iff (rst)
+  discard_sends_nothing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $past(job_valid && job.discard, 5) |-> !copy_valid);
 
-  fixed_latency: assert property (@(posedge clk) disable iff (rst)
+  fixed_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $past(job_valid && !job.discard, 5) |-> copy_valid);
 
-  no_job_in_table_cycle: assert property (@(posedge clk) disable iff (rst)
+  no_job_in_table_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     table_request |-> !job_valid);
 
 endmodule

@@ -362,7 +362,7 @@ module lre_walker
   assign idle = !busy && !group_valid && !read_valid && !word_valid && count == '0;
 
   // Checks
-  hole_single: assert property (@(posedge clk) disable iff (rst) stack_hole |=> !stack_hole);
-  queue_bound: assert property (@(posedge clk) disable iff (rst) count <= 4'(DEPTH));
+  hole_single: assert property (@(posedge clk) disable iff (rst !== 1'b0) stack_hole |=> !stack_hole);
+  queue_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= 4'(DEPTH));
 
 endmodule

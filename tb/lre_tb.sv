@@ -119,6 +119,7 @@ module lre_tb;
   bit outputs_reported = 0;
   logic [HW-1:0] previous_header [2];
   logic [63:0] previous_desc [2];
+  bit previous_known = 0;
   bit latency_figures = 0;
   int latency_min = 1000;
   int latency_max = -1;
@@ -145,7 +146,7 @@ module lre_tb;
     core_cycle++;
     since_fall = core_cycle - core_fall_cycle;
     since_rise = (core_rise_cycle >= core_fall_cycle) ? core_cycle - core_rise_cycle : -1;
-    in_reset = since_fall >= 4 && (since_rise < 0 || since_rise <= 3);
+    in_reset = since_fall >= 3 && (since_rise < 0 || since_rise <= 3);
 
     // Reset takes effect two edges after the fall, seen at the fourth
     if (since_fall == 4) begin
@@ -158,14 +159,16 @@ module lre_tb;
       if (in_reset) begin
         if (hdr_ready !== 1'b0) fail("hdr_ready high during core reset");
         if (copy0_valid !== 1'b0 || copy1_valid !== 1'b0) fail("copy valid during core reset");
-        if (!outputs_reported && since_fall > 4 && (copy0_header !== previous_header[0] || copy0_desc !== previous_desc[0] ||
-                                                    copy1_header !== previous_header[1] || copy1_desc !== previous_desc[1])) begin
+        if (!outputs_reported && previous_known && since_fall > 3
+            && (copy0_header !== previous_header[0] || copy0_desc !== previous_desc[0]
+                || copy1_header !== previous_header[1] || copy1_desc !== previous_desc[1])) begin
           fail($sformatf("copy header or descriptor changed during core reset: desc %h %h", copy0_desc, copy1_desc));
           outputs_reported = 1;
         end
       end
       previous_header = '{copy0_header, copy1_header};
       previous_desc = '{copy0_desc, copy1_desc};
+      previous_known = 1;
       if (since_rise == 4 && hdr_ready !== 1'b1) fail("hdr_ready not high at the third edge after core reset");
       if (last_accept && hdr_ready === 1'b1) fail("hdr_ready high in the cycle after a transfer");
 
@@ -200,7 +203,7 @@ module lre_tb;
       if (copy0_valid === 1'b1 || copy1_valid === 1'b1) last_copy_cycle = core_cycle;
 
       // Outputs hold while valid is low
-      if (!(since_fall >= 1 && since_fall <= 4)) begin
+      if (!(since_fall >= 1 && since_fall <= 3)) begin
         if (copy0_valid !== 1'b1 && (copy0_header !== last_header[0] || copy0_desc !== last_desc[0]))
           fail("lane 0 outputs changed while valid was low");
         if (copy1_valid !== 1'b1 && (copy1_header !== last_header[1] || copy1_desc !== last_desc[1]))
@@ -839,6 +842,34 @@ module lre_tb;
     check_counters("unused halves");
     for (int w = 6; w < 13; w++) write_branch_word(w);
 
+    // Branch counts for every read offset, read length and bud flag. In the first list
+    // even words hold an uncorrectable low entry and odd words two corrected entries.
+    // In the second, even words hold two corrected entries and odd words an
+    // uncorrectable high entry.
+    for (int e = 64; e < 128; e++) set_branch(e, e % 5);
+    for (int w = 32; w < 64; w++) begin
+      case ({w >= 48, w[0]})
+        2'b00: set_inject(inject_word(0, 1, 3, 1, 10));
+        2'b01: set_inject(inject_word(0, 1, 5, 1, 71));
+        2'b10: set_inject(inject_word(0, 1, 6, 1, 72));
+        default: set_inject(inject_word(0, 1, 67, 1, 73));
+      endcase
+      write_branch_word(w);
+    end
+    for (int list = 0; list < 2; list++)
+      for (int bud = 0; bud < 2; bud++)
+        for (int offset = 0; offset < 4; offset++)
+          for (int count = 1; count <= 5; count++)
+            set_group(64 + 40 * list + 20 * bud + 5 * offset + count - 1, 68 + 32 * list + offset, count, bud[0]);
+    for (int w = 32; w < 72; w++) write_group_word(w);
+    for (int g = 64; g < 144; g++) begin
+      offer_idle_header(g);
+      wait_idle();
+      reg_expect(ECC_BASE + 16'd4, model.ecc_register(1), $sformatf("ECC_BRANCH after group %0d, base %0d, count %0d",
+                                                                    g, group_entry[g][9:0], group_entry[g][20:10]));
+    end
+    check_counters("branch counts by read shape");
+
     // Stack words: corrected, push count field uncorrectable, push count above the depth
     set_inject(inject_word(0, 1, 40, 0, 0));
     write_stack(1, 1, random_labels());
@@ -1113,6 +1144,17 @@ module lre_tb;
     set_inject(inject_word(0, 1, 260, 1, 129));
     write_branch_word(31);
     table_check(1, 31);
+
+    // Every position past bit 127, on both enables, into blank words
+    for (int p = 0; p < 128; p++) begin
+      set_inject(inject_word(0, 1, 256 + p, 1, 128 + (p + 64) % 128));
+      table_write(1, 256 + p, '0);
+    end
+    for (int p = 0; p < 128; p++) begin
+      set_inject(inject_word(0, 1, 128 + p, 1, 384 + (p + 32) % 128));
+      table_write(1, 384 + p, '0);
+    end
+    for (int w = 256; w < 512; w++) table_check(1, w);
 
     // Table injection waits past headers, header injection waits past table writes
     set_inject(inject_word(0, 1, 2, 0, 0));
