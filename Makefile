@@ -108,8 +108,16 @@ power-sources: floorplan
 early: place
 	signoff run signoff/lre.toml --early $(LAYOUT_DIR)/placed.def
 
-signoff: gds
-	signoff run signoff/lre.toml
+# Every level from the netlist to GDS, then the project's own checks and the
+# sign-off command. Each runs even when one before it fails, and any failure
+# fails the target.
+OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-shift check-reset-x
+
+signoff: gds placed-netlist
+	status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	signoff run signoff/lre.toml || status=1; \
+	exit $$status
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

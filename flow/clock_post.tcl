@@ -58,5 +58,37 @@ foreach macro [$block getInsts] {
 }
 
 repair_timing_helper
+
+# Port buffers
+# Repair can fold a port's buffer into the logic behind it (hdr_valid once went
+# straight into an inverter), and sign-off wants a buffer at every switching
+# port. A bare input gets its buffer back here, and every port buffer is kept
+# from later repair.
+set port_buffers {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $cells] == 0} {
+    continue
+  }
+  if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+    lappend port_buffers [[lindex $cells 0] getName]
+    continue
+  }
+  if {[$port getIoType] ne "INPUT"} {
+    continue
+  }
+  set name [$port getName]
+  set index [llength $port_buffers]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+    -buffer_name port_buffer_$index -net_name port_buffered_$index
+  puts "Port $name: buffer port_buffer_$index put back"
+  lappend port_buffers port_buffer_$index
+}
+set_dont_touch [get_cells $port_buffers]
+
 detailed_placement
 check_placement -verbose

@@ -12,19 +12,20 @@ step() {
   shift
   local start=$(date +%s)
   echo "== $name"
-  if "$@" > "build/ci/$name.log" 2>&1; then
+  if "$@" > "build/ci_logs/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "   passed in $(( $(date +%s) - start )) s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "   FAILED in $(( $(date +%s) - start )) s; last lines of build/ci/$name.log:"
-    tail -25 "build/ci/$name.log" | sed 's/^/   | /'
+    echo "   FAILED in $(( $(date +%s) - start )) s; last lines of build/ci_logs/$name.log:"
+    tail -25 "build/ci_logs/$name.log" | sed 's/^/   | /'
   fi
 }
 
-rm -rf build/ci
-mkdir -p build/ci
+# Logs stay apart from the sign-off's output folders, which each run empties
+rm -rf build/ci build/ci_logs
+mkdir -p build/ci build/ci_logs
 
 step function signoff run signoff/lre.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step place make place
@@ -37,6 +38,10 @@ step macro-liberty-case make check-macro-liberty-case
 step early signoff run signoff/lre.toml --early build/lre/layout/placed.def --out build/ci/early
 step floorplan make check-floorplan
 step floorplan-case make check-floorplan-case
+step scan-shift make check-shift
+step scan-shift-case make check-shift-case
+step reset-x make check-reset-x
+step reset-x-case make check-reset-x-case
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
