@@ -27,7 +27,7 @@ SDC         the block's constraints in each mode
 Placement
 =========
 
-The block is placed unrotated (R0). Its pins face the slice's data flow: the
+The die is 174.96 x 209.52 um (36,658 um2). The block is placed unrotated (R0). Its pins face the slice's data flow: the
 header input on the west edge towards the label lookup stage, both copy ports
 on the east edge towards egress queuing (lane 0 in the upper half, lane 1 in
 the lower half, in bit order), and the register port, scan, clocks and resets

@@ -425,11 +425,57 @@ macros fill 52% of the core. Data flows west to east.
 * A band across the middle stays free of macros for the header path and the
   job pairs.
 
-The floorplan script derives the outline, the band and the macro places; its
-figures are in the run records.
+The floorplan script derives the outline, the band and the macro places. At
+RTL freeze the synthesis gives 5,145 um2 of standard cells (flops counted at
+their scan twins' size) and the macros take 12,944 um2
+(7 x 16.72 x 84.0 + 2 x 33.25 x 46.8). Over 0.52 that is 34,786 um2, so with
+height 1.2 times width the core is 170.64 x 205.20 um (rounded up to the row
+and track grid, 51.7% full) and the die, with a 2.16 um margin, is
+174.96 x 209.52 um, which is 36,658 um2.
+
+The band follows from its wires. The script counts 539 nets that cross from
+the west half to the east half. At about 36 tracks per um on M4 and M6 that
+needs 15 um, and the script asks for at least 25 um to leave room for repair
+buffers. Between the north and south macro rows 34.8 um stay free.
+
+Every fakeram has its pins on one side edge (M4), so each macro faces the logic
+that drives and reads it, mirrored where needed and never rotated, with a
+channel of at least 10 um in front of the pin edge. Macros that stand back to
+back keep 2 um between their obstructions, since a smaller gap left router
+violations.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section, and the outline above
+is fixed with it. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 Power
 =====
 
 Signals use M1 to M7. M8 and M9 carry only power. The block's supply pins are
-its M9 straps.
+its M9 straps. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps over
+every macro column and sparser ones elsewhere, an M8 and M9 mesh, and M5 straps
+over each macro reaching its M4 supply bars. For the IR limit each rail is fed
+at one point on the M9 strap under each bump of the chip's 50 um bump array,
+rails alternating. The SRAMs count 3.0 mW for each 256x128 and 2.0 mW for each
+64x256 (25 mW in all), which sign-off adds to run-time copies of their Liberty
+without power groups. The workload run then gives 29.8 mW for the block, and
+the drop is 1.28% on VDD and 1.14% on VSS against a limit of 2% (run
+signoff-2).
+
+Clock
+=====
+
+core_clk enters at the north-centre pin and the tree is balanced over the core.
+The SRAM clock pins stay on the register tree, and the tree builder gives each
+its own leaf buffer within 3 um of the pin. A check after the tree stops the
+flow if an SRAM shares its buffer, sits more than 15 um from it or is clocked
+more than 30 ps from the mean register arrival. The port registers on the west
+and east edges are held within 5% of the period (or 30 ps) of the mean
+arrival by sign-off, and come within 8.8 ps (run signoff-2). The constraints set no clock-path
+slew limit, so the project has no clock slew check of its own.
+
+Flat timing across a hierarchy does not apply: the block is one level, laid
+out flat, and sign-off times it whole.

@@ -18,7 +18,14 @@ Run                         Stage reached                WNS           TNS  Hold
 ``route_clean``             GDS, sign-off groups run     +30.6         0    +1.2 (FF)     66        0      19,048 (54%)
 ``route_final``, margin 0   GDS, sign-off groups run     +39.9         0    +4.6 (FF)     52        0      19,280 (55%)
 ``route_final``             GDS, sign-off groups run     +78.6         0    +7.8 (FF)     57        0      19,295 (55%)
+``signoff-1``               GDS, whole sign-off, FAIL    +82.2         0    +3.5 (FF)     \-        0      19,016 (55%)
+``signoff-2``               GDS, whole sign-off, PASS    +80.7         0    +6.4 (FF)     \-        0      19,016 (55%)
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
+
+The synthesis runs that chose ``PUSH_DEPTH`` are in
+``synthesis-push-depth.rst``. ``signoff-1`` and ``signoff-2`` ran on the
+reset-masked RTL (29,364 cells) and differ only in the port buffer that
+``signoff-2`` restores after repair.
 
 ``route_base`` and ``route_clean`` used the first synthesis of the full RTL
 (``PUSH_DEPTH`` = 4, 28,488 cells). The ``route_final`` runs used the synthesis

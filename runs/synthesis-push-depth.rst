@@ -28,7 +28,8 @@ instead of 28,582, so keeping registers costs about 6%. We keep them because
 the sign-off's RTL comparison follows registers by name.
 
 After the RTL settled (second input register, reset masking), ``make synth``
-gives 29,264 instances with 7,650 registers at depth 5, and the estimate of
-the layout meets 909 ps with 3 ps to spare.
+gives 29,364 instances with 7,651 registers at depth 5 (the figure that
+sign-off's size check read in run signoff-2), and the estimate of the layout
+meets 909 ps.
 
 Not checked here: timing after placement, which the layout run records give.

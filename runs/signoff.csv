@@ -1,0 +1,21 @@
+name,figure,value
+lre,bench_copy_rate,2
+lre,bench_cycles,1128
+lre,bench_first_copy_latency_max,11
+lre,bench_first_copy_latency_min,11
+lre,bench_stream_end_ns,18536.7
+lre,bench_stream_start_ns,17510
+lre,cell_area_um2,6072.88
+lre,core_area_um2,35015.3
+lre,die_area_um2,36657.6
+lre,excepted_endpoints,340
+lre,exceptions,13
+lre,first_copy_latency_spread,0
+lre,hold_slack_ns,0.006355
+lre,max_delays_ns,0.909
+lre,period_ns,0.909
+lre,power_mw,29.8052
+lre,setup_slack_ns,0.080662
+lre,synth_cells,29364
+lre,timed_endpoints,36259
+lre,wire_length_um,472959
