@@ -6,7 +6,7 @@ ci:
 	bash scripts/ci.sh
 
 PLACED_DB = $(LAYOUT_RESULTS)/3_place.odb
-ROUTER ?= /usr/local/bin/laypnr
+ROUTER ?= $(LAYPNR)
 
 # Flow gate on the placed design: unconstrained endpoints, constraints that
 # match nothing, illegal macros, unconnected supplies

@@ -4,31 +4,10 @@
 lassign $argv def_file chains_file config_file
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-set failures 0
-proc check {ok what} {
-  global failures
-  if {$ok} {
-    puts "pass  $what"
-  } else {
-    puts "FAIL  $what"
-    incr failures
-  }
-}
-
-proc read_file {name} {
-  set channel [open $name]
-  set text [read $channel]
-  close $channel
-  return $text
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # Flow settings
-set settings [dict create]
-foreach line [split [read_file $config_file] \n] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
-}
+set settings [read_settings $config_file]
 set halo_x [dict get $settings MACRO_ROWS_HALO_X]
 set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
 set min_channel [expr {14.0 + 2 * $halo_x}]

@@ -4,30 +4,9 @@
 lassign $argv floorplan_file final_file config_file
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-set failures 0
-proc check {ok what} {
-  global failures
-  if {$ok} {
-    puts "pass  $what"
-  } else {
-    puts "FAIL  $what"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
-proc read_file {name} {
-  set channel [open $name]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
-set settings [dict create]
-foreach line [split [read_file $config_file] \n] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
-}
+set settings [read_settings $config_file]
 
 set sizes [dict create]
 foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef $platform/lef/fakeram*.lef] {
