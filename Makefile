@@ -4,6 +4,8 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include ci.mk
+include eco.mk
+include tools/eco.mk
 
 NUM_CORES = 8
 export FLOW_HOME
@@ -108,15 +110,16 @@ power-sources: floorplan
 early: place
 	signoff run signoff/lre.toml --early $(LAYOUT_DIR)/placed.def
 
-# Every level from the netlist to GDS, then the project's own checks and the
-# sign-off command. Each runs even when one before it fails, and any failure
+# Every level from the netlist to GDS, the ECO included, then the project's own
+# checks and the sign-off command. Each runs even when one before it fails, and any failure
 # fails the target.
-OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-shift check-reset-x
+OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-shift check-reset-x check-eco-case
 
-signoff: gds placed-netlist
+signoff: gds placed-netlist eco
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/lre.toml || status=1; \
+	signoff run signoff/lre_eco.toml || status=1; \
 	exit $$status
 
 clean-layout:

@@ -20,12 +20,18 @@ Run                         Stage reached                WNS           TNS  Hold
 ``route_final``             GDS, sign-off groups run     +78.6         0    +7.8 (FF)     57        0      19,295 (55%)
 ``signoff-1``               GDS, whole sign-off, FAIL    +82.2         0    +3.5 (FF)     \-        0      19,016 (55%)
 ``signoff-2``               GDS, whole sign-off, PASS    +80.7         0    +6.4 (FF)     \-        0      19,016 (55%)
+``eco-1``                   ECO GDS, whole sign-off,     +76.4         0    +8.8 (FF)     \-        0      19,016 (55%)
+                            FAIL (frozen)
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
 
 The synthesis runs that chose ``PUSH_DEPTH`` are in
 ``synthesis-push-depth.rst``. ``signoff-1`` and ``signoff-2`` ran on the
 reset-masked RTL (29,364 cells) and differ only in the port buffer that
 ``signoff-2`` restores after repair.
+
+``eco-1`` is the first run of the ECO level ``lre_eco``, on the layout of
+``signoff-2`` with the kit update's 10% more capacitance on M2 to M5 in its
+extraction.
 
 ``route_base`` and ``route_clean`` used the first synthesis of the full RTL
 (``PUSH_DEPTH`` = 4, 28,488 cells). The ``route_final`` runs used the synthesis

@@ -1,0 +1,231 @@
+# Kit update ECO on the routed lre database
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set kit $::env(LRE_KIT)
+set out $::env(LRE_OUT)
+set work $::env(LRE_WORK)
+file mkdir $out $work
+
+proc report_slack {label} {
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines [format "%s %s setup %.1f ps, hold %.1f ps" $label $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  puts [join $lines "\n"]
+  return $lines
+}
+
+proc is_fill {master} {
+  return [regexp {^(FILLER|DECAP)} [$master getName]]
+}
+
+# Libraries by corner
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT} {
+    foreach group {AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+                   OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib
+                   SIMPLE_${vt}_${tag}_nldm_211120.lib.gz} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[subst $group]
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+}
+
+read_db $::env(LRE_DB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(LRE_SDC)
+
+# Updated wire RC
+source $kit/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Start state for the change record
+set start_master [dict create]
+set start_place [dict create]
+set start_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set start_master [$inst getName] [$master getName]
+  dict set start_place [$inst getName] [$inst getLocation]
+  if {![$master isBlock] && ![is_fill $master]} {
+    incr start_cells
+  }
+}
+
+# Banned cells
+set channel [open $kit/dont_use.txt]
+set banned [split [string trim [read $channel]] "\n"]
+close $channel
+set_dont_use [concat $banned [split $::env(LRE_DONT_USE)]]
+
+set swapped {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {$name ni $banned} {
+    continue
+  }
+  set replacement [$db findMaster [regsub {_SL$} $name _L]]
+  if {$replacement eq "NULL"} {
+    utl::error FLW 950 "no LVT cell for [$inst getName] ($name)"
+  }
+  $inst swapMaster $replacement
+  lappend swapped [$inst getName]
+}
+puts "banned cells found and swapped: [llength $swapped]"
+
+# Parasitics of the routed wires, from the updated extraction rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $work/before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $work/before.spef
+}
+set before [report_slack before]
+report_checks -path_delay max -corner slow -format end -group_path_count 5
+report_checks -path_delay min -corner fast -format end -group_path_count 5
+
+# Repair, only where the updated RC leaves a miss
+set repair_setup [expr {[worst_slack -max] < 0}]
+set repair_hold [expr {[worst_slack -min] < 0}]
+set rerouted {}
+if {$repair_setup || $repair_hold} {
+  remove_fillers
+  global_route -start_incremental
+
+  # Moving existing cells would break the frozen placement, so repair only sizes and adds cells.
+  set options {-skip_cell_moves -skip_placing_again -skip_gate_cloning -skip_pin_swap -skip_remap}
+  if {$repair_setup} {
+    repair_timing -setup {*}$options
+  }
+  if {$repair_hold} {
+    repair_timing -hold {*}$options
+  }
+
+  # Only new and resized cells may move in legalization
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Wires of every net on a changed cell are routed again
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]
+        && [dict get $start_place $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $work/eco_route_drc.rpt -verbose 0
+
+  filler_placement [split $::env(LRE_FILL_CELLS)]
+  global_connect
+
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $work/after.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $work/after.spef
+  }
+}
+set after [report_slack after]
+
+# Change record
+set added 0
+set resized 0
+set moved 0
+set remaining 0
+set slvt 0
+set end_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || [is_fill $master]} {
+    continue
+  }
+  incr end_cells
+  if {[$master getName] in $banned} {
+    incr remaining
+  }
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+  if {![dict exists $start_master $name]} {
+    incr added
+  } elseif {[dict get $start_master $name] ne [$master getName] && $name ni $swapped} {
+    incr resized
+  } elseif {[dict get $start_place $name] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed 0
+dict for {name master} $start_master {
+  if {[$block findInst $name] eq "NULL" && ![regexp {^(FILLER|DECAP)} $master]} {
+    incr removed
+  }
+}
+set changed [expr {[llength $swapped] + $resized + $added + $removed + $moved}]
+set share [expr {100.0 * $changed / $start_cells}]
+
+set channel [open $out/eco_changes.rpt w]
+puts $channel [join [list \
+  "standard cells at start: $start_cells" \
+  "standard cells at end: $end_cells" \
+  "banned cells swapped: [llength $swapped]" \
+  "cells resized: $resized" \
+  "cells added: $added" \
+  "cells removed: $removed" \
+  "cells moved: $moved" \
+  "nets rerouted: [llength $rerouted]" \
+  [format "standard cells changed: %d, %.2f %% (at most 25 %%)" $changed $share] \
+  "banned cells remaining: $remaining" \
+  "SLVT cells: $slvt" \
+  {*}$before {*}$after] "\n"]
+close $channel
+set channel [open $out/eco_changes.txt w]
+foreach name $swapped {
+  puts $channel "swapped $name"
+}
+foreach name $rerouted {
+  puts $channel "rerouted $name"
+}
+close $channel
+
+if {$remaining > 0} {
+  utl::error FLW 951 "$remaining banned cells remain"
+}
+if {$share > 25.0} {
+  utl::error FLW 952 [format "%.2f %% of the standard cells changed, over 25 %%" $share]
+}
+
+write_db $out/final.odb
+write_def $out/final.def

@@ -35,11 +35,16 @@ mode, hold at the worst corner, with extracted parasitics and 5% OCV.
 | Size | about 50,000 instances (limit 100,000) | 29,364 synthesized, 40,229 placed | signoff-2 |
 | Coverage | 90% of lines and branches | 100% lines, 98.5% branches | signoff-2 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff-2 |
-| ECO on the kit update | signed off at the same targets | not started | none |
+| ECO on the kit update | signed off at the same targets, no banned cell, at most 25% of cells changed | 0 banned cells, 0 cells changed, setup +76.4 ps, hold +8.8 ps; every check passes but the frozen check, which the command cannot run on an unchanged layout (pending, `tool:`) | eco-1 |
 
 The frozen design signs off at the `lre` level with `SIGNOFF PASS` in run
-signoff-2 (see the record for the verdict lines). The ECO level `lre_eco` has
-no configuration or script yet, so the job as a whole is not complete.
+signoff-2 (see the record for the verdict lines). The ECO level `lre_eco` is
+built by `make eco` and passed 28 of its 29 checks in run eco-1. Its frozen
+check cannot run, because the ECO changes nothing and the command refuses to
+compare a layout with itself. That item stands in signoff/pending with a
+reason starting `tool:`, and the project's own comparison (`eco/check_frozen.py`)
+stands in for it, so `lre_eco` reads SIGNOFF OPEN and the ECO level is **not
+signed off**.
 
 ## RTL freeze
 
@@ -64,7 +69,8 @@ tools/README.rst.
 | `make synth` | synthesis to build/lre/synth/lre.v |
 | `make place`, `cts`, `route`, `final`, `gds` | the layout stages, each rerun only when its inputs change |
 | `make views` | hand-off views in build/lre/views: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC |
-| `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/lre.toml` |
+| `make eco` | the kit update on run-time copies and the ECO stage on the routed database, to build/lre_eco |
+| `make signoff` | every stage to GDS and the ECO, the project's own checks, then the sign-off command on `lre` and `lre_eco` |
 
 `build/` may be a link to a cache folder. Nothing in it is committed.
 
@@ -78,6 +84,7 @@ tools/README.rst.
 | tests/ | the scan shift and four-state reset benches, and bad inputs for the project's checks in tests/cases |
 | constraints/ | the SDC for the flow and both sign-off modes |
 | flow/ | layout settings and hooks: outline, macros, pins, power grid, scan stitching, clock checks, views |
+| eco/ | the kit update, the ECO stage and its layout comparison |
 | scripts/ | the project's own checks and CI script |
 | signoff/ | the sign-off configuration and the specification's limits |
 | doc/ | specification (plan.rst), ports and registers (interface.rst), design review, integration notes |
@@ -86,9 +93,11 @@ tools/README.rst.
 
 ## Open items
 
-* The ECO for the kit update (banned x1 SLVT scan flops and SLVT XOR2/XNOR2,
-  10% more wire capacitance on M2 to M5) is not started. The frozen design has
-  no SLVT cell and keeps 80 ps of setup slack, which leaves room for it.
+* The ECO level is open on the frozen check (signoff/pending). The ECO's
+  repair branch (sizing, hold buffers, incremental reroute) has never run,
+  since nothing missed, so it is untested.
+* A latency run with a register table access timed onto edges 1, 4 and 7 of
+  an idle header (review row R14) is not written yet.
 * Two mutants survive that no test can reach through the ports (runs/signoff-2.rst
   says why).
 * The SRAM views are typical only, so paths through the SRAMs and the power and
