@@ -2,6 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
+# The name that the project's own make files use for the router
+ROUTER = $(LAYPNR)
 LAYOUT_DIR = $(CURDIR)/build/lre/layout
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/lre/base
 LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
