@@ -6,7 +6,6 @@ ci:
 	bash scripts/ci.sh
 
 PLACED_DB = $(LAYOUT_RESULTS)/3_place.odb
-ROUTER ?= $(LAYPNR)
 
 # Flow gate on the placed design: unconstrained endpoints, constraints that
 # match nothing, illegal macros, unconnected supplies
