@@ -72,6 +72,11 @@ tools/README.rst.
 | `make eco` | the kit update on run-time copies and the ECO stage on the routed database, to build/lre_eco |
 | `make signoff` | every stage to GDS and the ECO, the project's own checks, then the sign-off command on `lre` and `lre_eco` |
 
+`make ci` took 6 to 11 minutes from a fresh clone on this machine, with an
+empty HOME, and passed its 15 steps. A fresh clone also rebuilt the final DEF
+byte for byte equal to the signed-off one with `make gds`, in 46 seconds from
+the placed design.
+
 `build/` may be a link to a cache folder. Nothing in it is committed.
 
 ## Layout of the repository
