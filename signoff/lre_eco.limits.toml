@@ -99,3 +99,8 @@ max = 13
 figure = "first_copy_latency_spread"
 value = "bench_max_first_copy_latency_max - bench_min_first_copy_latency_min"
 max = 0
+
+# Outline at RTL freeze: 52% starting utilization, height 1.2 times width
+[[goal]]
+figure = "die_area_um2"
+max = 36658
