@@ -112,14 +112,15 @@ early: place
 
 # Every level from the netlist to GDS, the ECO included, then the project's own
 # checks and the sign-off command. Each runs even when one before it fails, and any failure
-# fails the target.
-OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-shift check-reset-x check-eco-case
+# fails the target. SIGNOFF_ARGS passes --record or --release to the command.
+SIGNOFF_ARGS =
+OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-shift check-reset-x check-eco check-eco-case
 
-signoff: gds placed-netlist eco
+signoff: gds placed-netlist $(ECO_OUT)/final.gds
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	signoff run signoff/lre.toml || status=1; \
-	signoff run signoff/lre_eco.toml || status=1; \
+	signoff run signoff/lre.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/lre_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean-layout:

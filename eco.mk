@@ -8,20 +8,37 @@ ECO_OUT = $(CURDIR)/build/lre_eco
 ECO_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
 
-.PHONY: eco kit-update check-eco-case
+.PHONY: eco kit-update check-eco check-eco-case
 
 eco: $(ECO_OUT)/final.gds
 	cat $(ECO_OUT)/eco_changes.rpt
-	python3 eco/check_frozen.py $(LAYOUT_DIR)/final.def $(ECO_OUT)/final.def
+	$(MAKE) --no-print-directory check-eco
 
-# The comparison must fail on a copy with one pin and one macro moved
-check-eco-case: $(ECO_OUT)/final.def
-	mkdir -p $(ECO_DIR)/case
+# ECO targets: no banned cell, no macro or pin moved, at most 25% of the cells changed
+check-eco: $(ECO_OUT)/final.def $(ECO_KIT)/dont_use.txt
+	python3 eco/check_frozen.py $(LAYOUT_DIR)/final.def $< $(ECO_KIT)/dont_use.txt
+
+# The comparison must fail on a copy with one pin and one macro moved, on one with a
+# banned cell, and on one with every cell moved
+ECO_CASE = $(ECO_DIR)/case
+
+check-eco-case: $(ECO_OUT)/final.def $(ECO_KIT)/dont_use.txt
+	mkdir -p $(ECO_CASE)
 	sed -e '/^PINS /,/^END PINS/{0,/+ FIXED ( [0-9]*/s/+ FIXED ( \([0-9]*\)/+ FIXED ( 1\1/}' \
-	  -e 's/\(u_group.u_table.u_ram fakeram_256x128 + FIXED ( \)\([0-9]*\)/\11\2/' $< > $(ECO_DIR)/case/moved.def
-	! python3 eco/check_frozen.py $(LAYOUT_DIR)/final.def $(ECO_DIR)/case/moved.def > $(ECO_DIR)/case/check.log
-	grep -q "pins changed" $(ECO_DIR)/case/check.log
-	grep -q "1 moved" $(ECO_DIR)/case/check.log
+	  -e 's/\(u_group.u_table.u_ram fakeram_256x128 + FIXED ( \)\([0-9]*\)/\11\2/' $< > $(ECO_CASE)/moved.def
+	! python3 eco/check_frozen.py $(LAYOUT_DIR)/final.def $(ECO_CASE)/moved.def $(ECO_KIT)/dont_use.txt \
+	  > $(ECO_CASE)/moved.log
+	grep -q "pins changed" $(ECO_CASE)/moved.log
+	grep -q "1 moved" $(ECO_CASE)/moved.log
+	sed -e '0,/ SDFHx[0-9]*_ASAP7_75t_[LR] + /s/ SDFHx[0-9]*_ASAP7_75t_[LR] + / SDFHx1_ASAP7_75t_SL + /' $< \
+	  > $(ECO_CASE)/banned.def
+	! python3 eco/check_frozen.py $(LAYOUT_DIR)/final.def $(ECO_CASE)/banned.def $(ECO_KIT)/dont_use.txt \
+	  > $(ECO_CASE)/banned.log
+	grep -q "^FAIL 1 banned cells remain" $(ECO_CASE)/banned.log
+	sed -e '/^COMPONENTS /,/^END COMPONENTS/s/+ PLACED ( \([0-9]*\)/+ PLACED ( 1\1/' $< > $(ECO_CASE)/shifted.def
+	! python3 eco/check_frozen.py $(LAYOUT_DIR)/final.def $(ECO_CASE)/shifted.def $(ECO_KIT)/dont_use.txt \
+	  > $(ECO_CASE)/shifted.log
+	grep -q "^FAIL .* % of the cells changed" $(ECO_CASE)/shifted.log
 
 kit-update: $(ECO_KIT)/dont_use.txt
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the ECO layout with the routed start: outline, pins, macros and start cells."""
+"""ECO targets: outline, pins, macros and start cells against the routed start, and no banned cell."""
 
 import re
 import sys
@@ -35,10 +35,14 @@ def read_def(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_frozen.py START.def ECO.def")
+    if len(sys.argv) != 4:
+        sys.exit("usage: check_frozen.py START.def ECO.def BANNED.txt")
     start_die, start_pins, start_cells = read_def(sys.argv[1])
     end_die, end_pins, end_cells = read_def(sys.argv[2])
+    with open(sys.argv[3]) as stream:
+        banned = set(stream.read().split())
+    if not banned:
+        sys.exit(f"FAIL no banned cells listed in {sys.argv[3]}")
     faults = []
 
     if start_die != end_die:
@@ -60,11 +64,16 @@ def main():
           f"moved {len(moved)}, changed {share:.2f} % (at most {LIMIT_PCT:g} %)")
     if share > LIMIT_PCT:
         faults.append(f"{share:.2f} % of the cells changed")
+    remaining = sorted(name for name, (master, _) in end_cells.items() if master in banned)
+    print(f"banned cells {len(remaining)} of {len(end_cells)} ({len(banned)} masters banned)")
+    if remaining:
+        faults.append(f"{len(remaining)} banned cells remain, first {remaining[:3]}")
+
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
         sys.exit(1)
-    print("PASS outline, pins, macros and start cells unchanged")
+    print("PASS outline, pins, macros and start cells unchanged, no banned cell")
 
 
 if __name__ == "__main__":
