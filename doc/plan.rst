@@ -477,5 +477,23 @@ and east edges are held within 5% of the period (or 30 ps) of the mean
 arrival by sign-off, and come within 8.8 ps (run signoff-2). The constraints set no clock-path
 slew limit, so the project has no clock slew check of its own.
 
+Hold margin
+-----------
+
+The chip places eight engines and times them flat, and on this kit flat timing
+has read hold inside a block 4 to 6 ps worse than the block alone. Sign-off
+hold at FF must therefore be at least +10 ps at every endpoint of the block,
+which leaves 4 ps after the worst of that.
+
+Hold repair works on the flow's own parasitics (placement estimates after the
+tree, global-route estimates after global routing), and the extracted layout
+reads the short paths lower. With a repair margin of 15 ps the worst sign-off
+endpoint came out at +6.4 ps (run signoff-2, an input bit of the header window
+into the ingress register), 8.6 ps under the margin. A margin of 10 + 8.6 ps
+would be just enough, so we give repair 22 ps (``HOLD_SLACK_MARGIN``) and keep
+about 3 ps for a gap that grows with longer strings of hold buffers. Run
+hold-22 gave +10.7 ps at FF, so the gap did grow, to 11.3 ps. The extra
+2,535 hold buffers cost 384 um2, and setup at SS went from +80.7 to +81.1 ps.
+
 Flat timing across a hierarchy does not apply: the block is one level, laid
 out flat, and sign-off times it whole.

@@ -45,7 +45,9 @@ export PRE_CTS_TCL = $(LRE_FLOW_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(LRE_FLOW_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 15
+# The chip times the block flat and needs 10 ps of hold at FF, and sign-off reads the
+# west inputs up to 11 ps under the flow's own estimate, so repair keeps 22 ps.
+export HOLD_SLACK_MARGIN = 22
 # Repair leaves 50 ps of setup slack where it can, for the kit update's ECO to spend on the
 # SEC-DED trees and the east-bound buses. It cost 15 um2 on the routed block.
 export SETUP_SLACK_MARGIN = 50

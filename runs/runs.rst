@@ -22,6 +22,7 @@ Run                         Stage reached                WNS           TNS  Hold
 ``signoff-2``               GDS, whole sign-off, PASS    +80.7         0    +6.4 (FF)     \-        0      19,016 (55%)
 ``eco-1``                   ECO GDS, whole sign-off,     +76.4         0    +8.8 (FF)     \-        0      19,016 (55%)
                             FAIL (frozen)
+``hold-22``                 GDS, sign-off slack run      +81.1         0    +10.7 (FF)    \-        \-     19,400 (55%)
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
 
 The synthesis runs that chose ``PUSH_DEPTH`` are in
