@@ -40,8 +40,8 @@ layout-inputs: $(SYNTH_NETLIST)
 # Report of a stage's database at SS: slack, utilization, Vt shares
 LAYOUT_REPORT = LRE_SDC=$(CURDIR)/$(SDC_FILE) LRE_DB=$(1) $(LAYPNR) -threads $(NUM_CORES) -exit scripts/layout_report.tcl
 
-# One hand-off view $(1) at corner $(2) in mode $(3), from the final database
-LAYOUT_VIEW = LRE_VIEW=$(1) LRE_CORNER=$(2) LRE_VIEW_MODE=$(3) LRE_OUT=$(VIEWS_DIR) LRE_DB=$(LAYOUT_DIR)/final.odb \
+# One hand-off view $(1) at corner $(2) in mode $(3), from database $(4) with extraction rules $(5), into folder $(6)
+LAYOUT_VIEW = LRE_VIEW=$(1) LRE_CORNER=$(2) LRE_VIEW_MODE=$(3) LRE_DB=$(4) LRE_RULES=$(5) LRE_OUT=$(6) \
   LRE_SDC=$(CURDIR)/$(SDC_FILE) $(LAYPNR) -threads $(NUM_CORES) -exit flow/views.tcl
 
 .PHONY: layout-inputs
