@@ -27,7 +27,7 @@ define stage_report
 endef
 
 .PHONY: floorplan place cts route final gds views signoff early check-floorplan check-floorplan-case \
-  check-targets check-targets-case picture power-sources clean-layout
+  check-targets check-targets-case check-views check-views-case check-views-sdc-case picture power-sources clean-layout
 
 floorplan: synth layout-inputs
 	$(call layout_stage,2_floorplan,do-1_synth do-floorplan,$(SYNTH_NETLIST) $(FLOW_FILES) \
@@ -83,24 +83,78 @@ picture: final
 	  openroad -no_init -exit scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	python3 scripts/png_quantize.py $(LAYOUT_DIR)/final_full.png $(LAYOUT_DIR)/final.png
 
-# Hand-off views, each written from the final database in a session of its own
+# Hand-off views of both levels, each written from the level's final database in a session of its own
 VIEWS_DIR = $(CURDIR)/build/lre/views
+ECO_VIEWS_DIR = $(ECO_OUT)/views
 VIEW_CORNERS = SS TT FF
+STOCK_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-views: gds
-	mkdir -p $(VIEWS_DIR)
-	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/lre.gds
-	for view in lef netlist spef; do \
-	  $(call LAYOUT_VIEW,$$view,SS,func) > $(VIEWS_DIR)/$$view.log 2>&1 || exit 1; \
+# A written SDC must stand alone, without a path into the sign-off command's installation
+# and without a source command
+sdc_signoff_path = grep -n /opt/signoff $(1)
+sdc_source = grep -nE '(^|[;[{])[[:space:]]*source[[:space:]]' $(1)
+
+# Views of one level from database $(1) and GDS $(2), extracted with rules $(3), into folder $(4)
+define write_views
+	rm -rf $(4)
+	mkdir -p $(4)
+	cp $(2) $(4)/lre.gds
+	for view in lef netlist; do \
+	  $(call LAYOUT_VIEW,$$view,SS,func,$(1),$(3),$(4)) > $(4)/$$view.log 2>&1 || exit 1; \
 	done
 	for corner in $(VIEW_CORNERS); do \
-	  $(call LAYOUT_VIEW,lib,$$corner,func) > $(VIEWS_DIR)/lib_$$corner.log 2>&1 || exit 1; \
+	  for view in spef lib; do \
+	    $(call LAYOUT_VIEW,$$view,$$corner,func,$(1),$(3),$(4)) > $(4)/$${view}_$$corner.log 2>&1 || exit 1; \
+	  done; \
 	done
 	for mode in func shift; do \
-	  $(call LAYOUT_VIEW,sdc,SS,$$mode) > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 || exit 1; \
+	  $(call LAYOUT_VIEW,sdc,SS,$$mode,$(1),$(3),$(4)) > $(4)/sdc_$$mode.log 2>&1 || exit 1; \
+	  ! $(call sdc_signoff_path,$(4)/lre_$$mode.sdc) && ! $(call sdc_source,$(4)/lre_$$mode.sdc) || \
+	    { echo "lre_$$mode.sdc does not stand alone"; exit 1; }; \
 	done
-	rm -f $(VIEWS_DIR)/constraints_*.tcl
-	ls $(VIEWS_DIR)
+	rm -f $(4)/constraints_*.tcl
+	ls $(4)
+endef
+
+views: gds $(ECO_OUT)/final.gds
+	$(call write_views,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/final.gds,$(STOCK_RULES),$(VIEWS_DIR))
+	$(call write_views,$(ECO_OUT)/final.odb,$(ECO_OUT)/final.gds,$(ECO_KIT)/rcx_patterns.rules,$(ECO_VIEWS_DIR))
+	$(MAKE) --no-print-directory check-views check-views-case check-views-sdc-case
+
+# The guard must find both faults in an SDC that still sources the budget helper
+check-views-sdc-case:
+	$(call sdc_signoff_path,tests/cases/views_sourced.sdc)
+	$(call sdc_source,tests/cases/views_sourced.sdc)
+
+# Timing view $(4) of views folder $(2) against the block's own timing at corner $(3), reported in $(5).
+# $(1) is block, which measures the block and writes the wrapper, or model, which compares.
+VIEW_CHECK = LRE_CHECK=$(1) LRE_VIEWS=$(2) LRE_CORNER=$(3) LRE_LIB=$(4) LRE_REPORT=$(5) \
+  $(ROUTER) -threads $(NUM_CORES) -exit scripts/check_views.tcl
+
+# Each corner of both levels, through a top of one instance
+check-views:
+	status=0; \
+	for views in $(VIEWS_DIR) $(ECO_VIEWS_DIR); do \
+	  mkdir -p $$views/check; \
+	  for corner in $(VIEW_CORNERS); do \
+	    report=$$views/check/views_$$corner.rpt; \
+	    rm -f $$report; \
+	    $(call VIEW_CHECK,block,$$views,$$corner) > $$views/check/block_$$corner.log 2>&1 || \
+	      { tail -5 $$views/check/block_$$corner.log; status=1; continue; }; \
+	    $(call VIEW_CHECK,model,$$views,$$corner,$$views/lre_$$corner.lib,$$report) \
+	      > $$views/check/model_$$corner.log 2>&1 || status=1; \
+	    echo "== $$views"; cat $$report || { tail -5 $$views/check/model_$$corner.log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# The check must fail on the FF timing view read as the SS one
+check-views-case:
+	rm -f $(VIEWS_DIR)/check/case_SS.rpt
+	! $(call VIEW_CHECK,model,$(VIEWS_DIR),SS,$(VIEWS_DIR)/lre_FF.lib,$(VIEWS_DIR)/check/case_SS.rpt) \
+	  > $(VIEWS_DIR)/check/case_SS.log 2>&1
+	cat $(VIEWS_DIR)/check/case_SS.rpt
+	grep -q " FAIL$$" $(VIEWS_DIR)/check/case_SS.rpt
 
 # Supply feed points for the IR check, from the floorplan
 power-sources: floorplan

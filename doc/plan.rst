@@ -497,3 +497,26 @@ hold-22 gave +10.7 ps at FF, so the gap did grow, to 11.3 ps. The extra
 
 Flat timing across a hierarchy does not apply: the block is one level, laid
 out flat, and sign-off times it whole.
+
+Timing views
+------------
+
+Each corner's Liberty view is written in a session of its own, from the routed
+netlist, that corner's libraries and SPEF, and the functional constraints
+without the port drivers. It holds setup and hold at every input and the
+clock-to-output at every output as tables over input slew and output load, clock
+insertion included. ``make views`` checks each one as the chip would read it.
+A top that instantiates ``lre`` once reads the LEF and the Liberty, and setup
+and hold at four inputs and the late and early clock-to-output at four outputs
+are compared with the block's own timing at the same corner. Both sides get port
+delays of 0, no clock uncertainty, 4 fF on every output and the 5% OCV.
+
+A sound view agrees within 2 ps on every figure. The top meets the setup and
+hold tables at 0 ps of slew, which is one of their points, so those figures
+differ only by the file's rounding to 0.01 ps, and the clock-to-output is
+interpolated linearly between the view's load points, which accounts for a
+fraction of a picosecond more. A view of another corner misses by tens of
+picoseconds on most figures (the FF view read as SS misses 14 of 16). An
+input whose first register sits at the pin can show nearly the same setup at
+every corner, because its data and clock paths scale together, so the check
+compares several ports.

@@ -68,7 +68,7 @@ tools/README.rst.
 | `make ci` | the test command: lock, design, bench, coverage and mutants; synthesis and the flow through placement with its gate; equivalence of the placed netlist; early sign-off; floorplan, Liberty, shift and reset checks, each with a bad input that must fail |
 | `make synth` | synthesis to build/lre/synth/lre.v |
 | `make place`, `cts`, `route`, `final`, `gds` | the layout stages, each rerun only when its inputs change |
-| `make views` | hand-off views in build/lre/views: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC |
+| `make views` | hand-off views of both levels in build/lre/views and build/lre_eco/views (GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF, SDC for func and shift), then the check of the timing views with its bad cases |
 | `make eco` | the kit update on run-time copies and the ECO stage on the routed database, to build/lre_eco |
 | `make signoff` | every stage to GDS and the ECO, the project's own checks, then the sign-off command on `lre` and `lre_eco` |
 
