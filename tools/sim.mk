@@ -1,4 +1,4 @@
-# Simulation (poppy): scan shift through the placed chains, four-state reset
+# Simulation (poppy): scan shift through the placed chains, four-state reset, the testbench at each push depth
 
 POPPY ?= poppy
 SIM_THREADS ?= 4
@@ -31,7 +31,7 @@ $(SIM_DIR)/macros/fakeram_256x128.v: $(KIT_VERILOG)/fakeram_256x128.v
 SIM = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   $(addprefix -v ,$(KIT_CELL_MODELS) $(CELL_COPIES) $(MACRO_MODELS))
 
-.PHONY: check-shift check-shift-case check-reset-x check-reset-x-case
+.PHONY: check-shift check-shift-case check-reset-x check-reset-x-case bench-depth check-pair-rule-case
 
 # Scan shift
 SHIFT_NETLIST ?= $(LAYOUT_DIR)/placed.v
@@ -79,3 +79,41 @@ check-reset-x-case: $(RTL_FILES) $(CELL_COPIES) $(MACRO_MODELS)
 	  tests/reset_x_tb.sv > $(RESET_CASE_DIR)/run.log 2>&1
 	grep -m 1 "copy0_valid is x" $(RESET_CASE_DIR)/run.log
 	grep -q "^FATAL.*RESET X FAIL" $(RESET_CASE_DIR)/run.log
+
+# Testbench runs, as the sign-off command lists them, with the pair rule bound into the walker
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(a.removeprefix("+test=") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_CHECKS = tests/lre_pair_rule.sv
+
+# Every run with the engine and the model at one push depth
+# The model takes the depth from LRE_PUSH_DEPTH, and tests/push_depth.sv gives the engine
+# under the testbench the same value by defparam.
+PUSH_DEPTH_SIM ?= 5
+DEPTH_DIR = $(SIM_DIR)/push_depth_$(PUSH_DEPTH_SIM)
+
+bench-depth: $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) tests/push_depth.sv $(CELL_COPIES) $(MACRO_MODELS)
+	mkdir -p $(DEPTH_DIR)
+	@failed=""; for test in $(BENCH_TESTS); do \
+	  log=$(DEPTH_DIR)/$$test.log; \
+	  $(SIM) -DLRE_PUSH_DEPTH=$(PUSH_DEPTH_SIM) --top lre_tb --top push_depth $(RTL_FILES) $(BENCH_FILES) \
+	    $(BENCH_CHECKS) tests/push_depth.sv +test=$$test +period_ns=0.909 > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "depth $(PUSH_DEPTH_SIM) $$test: $$(grep -E '^[0-9]+ headers' $$log)"; \
+	  else \
+	    echo "depth $(PUSH_DEPTH_SIM) $$test: FAIL (exit $$status), see $$log"; grep -m 5 -E "FAIL|rror" $$log; \
+	    failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	test -z "$$failed" || { echo "failed at depth $(PUSH_DEPTH_SIM):$$failed"; exit 1; }
+
+# A walker that lets one pair start two groups must fire the testbench's pair rule
+PAIR_CASE_DIR = $(SIM_DIR)/pair_rule_case
+
+check-pair-rule-case: $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) $(CELL_COPIES) $(MACRO_MODELS)
+	mkdir -p $(PAIR_CASE_DIR)
+	rm -f $(PAIR_CASE_DIR)/lre_walker.sv
+	patch -s -o $$(realpath $(PAIR_CASE_DIR))/lre_walker.sv rtl/lre_walker.sv tests/cases/walker_pair_two_starts.patch
+	! $(SIM) --top lre_tb $(subst rtl/lre_walker.sv,$(PAIR_CASE_DIR)/lre_walker.sv,$(RTL_FILES)) $(BENCH_FILES) \
+	  $(BENCH_CHECKS) +test=ordering +period_ns=0.909 > $(PAIR_CASE_DIR)/run.log 2>&1
+	grep -m 1 "pair rule broken" $(PAIR_CASE_DIR)/run.log
