@@ -50,7 +50,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=errors", "+test=ecc_sweep", "+test=ordering", "+test=fill",
+    "plusargs": ["+test=workload", "+test=latency", "+test=access_latency", "+test=errors", "+test=ecc_sweep", "+test=ordering", "+test=fill",
                  "+test=registers", "+test=live_tables", "+test=core_reset", "+test=reg_reset", "+test=both_resets"]
   },
   "spec": "doc/plan.rst",

@@ -128,7 +128,7 @@ runs are named by their plusargs.
      - With an idle engine, a register table access that takes the group table at edge 1, a branch macro at edge 4 or the stacks at edge 7 delays the first copy to 12 edges, while the specification said 11 whatever happens.
      - wrong claim
      - The specification gives 12 edges in that case (within the limit of 13) and says the index waits in the FIFO.
-     - not yet tested (listed)
+     - ``test=access_latency``
    * - R15
      - The synchronous reset reaches the registers one edge after the synchronized reset rises, so a header could be taken at that edge and dropped, and a copy could leave or change the output registers during the reset.
      - breaks a reset rule

@@ -1,7 +1,12 @@
 // Reference model of the replication engine: table codes, copy rewrite and copy order
 package lre_model_pkg;
 
+  // Depth of the engine under test
+`ifdef LRE_PUSH_DEPTH
+  localparam int PUSH_DEPTH = `LRE_PUSH_DEPTH;
+`else
   localparam int PUSH_DEPTH = 5;
+`endif
   localparam int HW = 384 + 32 * PUSH_DEPTH;
 
   // ECC counter order, as the register map
@@ -230,6 +235,16 @@ package lre_model_pkg;
       end
     endfunction
 
+    // Backdoor upsets of the next header word, on top of any injection
+    function void upset_header(logic [255:0] mask);
+      for (int b = 0; b < 256; b++) begin
+        if (mask[b]) begin
+          header_flip.push_back(b);
+          header_flip.push_back(256 + b);
+        end
+      end
+    endfunction
+
     function logic [31:0] inject_after_use(logic [31:0] value);
       return value & ~32'h0200_0200;
     endfunction
@@ -396,9 +411,9 @@ package lre_model_pkg;
         count = 0;
         bud = 1;
       end
-      if (count == 0 && !bud) return;
-
+      // The discard job of an empty group reads its header too
       for (int q = 0; q < 4; q++) count_ecc(ECC_HEADER, quarter_corrected[q], quarter_uncorrectable[q]);
+      if (count == 0 && !bud) return;
 
       // Group entry that could not be corrected gives one unrewritten copy
       if (entry.uncorrectable) begin

@@ -1,6 +1,7 @@
 #!/bin/bash
-# Landing checks: function and lock, the flow through placement with its gate,
-# equivalence of the placed netlist, early sign-off and the floorplan targets.
+# Landing checks: function and lock, the testbench at push depths 3 to 5 with the pair
+# rule, the flow through placement with its gate, equivalence of the placed netlist,
+# early sign-off and the floorplan targets.
 set -u
 cd "$(dirname "$0")/.."
 passed=0
@@ -28,6 +29,10 @@ rm -rf build/ci build/ci_logs
 mkdir -p build/ci build/ci_logs
 
 step function signoff run signoff/lre.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+step bench-depth-3 make bench-depth PUSH_DEPTH_SIM=3
+step bench-depth-4 make bench-depth PUSH_DEPTH_SIM=4
+step bench-depth-5 make bench-depth PUSH_DEPTH_SIM=5
+step pair-rule-case make check-pair-rule-case
 step place make place
 step placed-gate make check-placed
 step placed-gate-case make check-placed-case

@@ -98,6 +98,8 @@ module lre_tb;
 
   // Reset bookkeeping, in edges of each clock
   longint core_cycle = 0;
+  realtime core_edge_ns = 0.0;
+  realtime core_step_ns = 0.0;
   longint reg_cycle = 0;
   longint core_fall_cycle = 0;
   longint core_rise_cycle = -1;
@@ -129,6 +131,16 @@ module lre_tb;
   bit rate_record = 0;
   longint group_end [int];
 
+  // Headers placed against a register table access, by header id
+  typedef struct {
+    int table_id;
+    bit write;
+    int offset;
+  } access_trial_t;
+
+  access_trial_t access_trials [int];
+  int first_copy_latency [int];
+
   // Register monitor state
   bit request_open = 0;
   bit last_request_open = 0;
@@ -144,6 +156,8 @@ module lre_tb;
     lre_copy copies [2];
 
     core_cycle++;
+    core_step_ns = $realtime - core_edge_ns;
+    core_edge_ns = $realtime;
     since_fall = core_cycle - core_fall_cycle;
     since_rise = (core_rise_cycle >= core_fall_cycle) ? core_cycle - core_rise_cycle : -1;
     in_reset = since_fall >= 3 && (since_rise < 0 || since_rise <= 3);
@@ -233,8 +247,9 @@ module lre_tb;
       return null;
     end
     group_end[c.header_id] = core_cycle;
+    latency = int'(core_cycle - 1 - model.current.accept_cycle);
+    if (c.starts_group) first_copy_latency[c.header_id] = latency;
     if (c.starts_group && model.current.idle) begin
-      latency = int'(core_cycle - 1 - model.current.accept_cycle);
       if (latency != LATENCY)
         fail($sformatf("header %0d first copy after %0d edges on an idle engine", c.header_id, latency));
       if (latency_figures) begin
@@ -361,9 +376,18 @@ module lre_tb;
     model.set_inject(value);
   endtask
 
+  task automatic upset_header(input int bits [$]);
+    logic [255:0] mask;
+    mask = '0;
+    foreach (bits[i]) mask[bits[i]] = 1'b1;
+    fakeram7_64x256_backdoor::upset_mask = mask;
+    fakeram7_64x256_backdoor::upset_requests++;
+    model.upset_header(mask);
+  endtask
+
   // Table access
 
-  task automatic table_write(input int table_id, input int index, input logic [127:0] data);
+  task automatic load_table_data(input logic [127:0] data);
     for (int i = 0; i < 4; i++) begin
       if (!tbl_data_known || data[32 * i +: 32] !== tbl_data_cache[i]) begin
         reg_write(TBL_DATA0 + 16'(4 * i), data[32 * i +: 32]);
@@ -371,6 +395,10 @@ module lre_tb;
       end
     end
     tbl_data_known = 1;
+  endtask
+
+  task automatic table_write(input int table_id, input int index, input logic [127:0] data);
+    load_table_data(data);
     reg_write(TBL_CMD, {15'd0, 1'b1, 2'd0, 2'(table_id), 3'd0, 9'(index)});
     if (!err_inject_value[31] && (err_inject_value[9] || err_inject_value[25]))
       err_inject_value = model.inject_after_use(err_inject_value);
@@ -395,10 +423,12 @@ module lre_tb;
   // Entries as written, so a word can be rebuilt from its two halves
   logic [56:0] group_entry [512];
   logic [56:0] branch_entry [1024];
+  logic [119:0] stack_value [512];
 
   initial begin
     foreach (group_entry[i]) group_entry[i] = '0;
     foreach (branch_entry[i]) branch_entry[i] = '0;
+    foreach (stack_value[i]) stack_value[i] = '0;
   end
 
   task automatic write_group_word(input int word);
@@ -410,7 +440,8 @@ module lre_tb;
   endtask
 
   task automatic write_stack(input int stack, input int push, input logic [99:0] labels);
-    table_write(2 + stack % 2, stack, {8'd0, stack_data(push, labels)});
+    stack_value[stack] = stack_data(push, labels);
+    table_write(2 + stack % 2, stack, {8'd0, stack_value[stack]});
   endtask
 
   function automatic logic [99:0] random_labels();
@@ -723,7 +754,7 @@ module lre_tb;
 
     // Entries 2p and 2p + 1 push p labels
     for (int p = 0; p <= PUSH_DEPTH; p++) write_stack(p, p, random_labels());
-    for (int e = 0; e < 2 * PUSH_DEPTH + 6; e++) set_branch(e, (e / 2) % (PUSH_DEPTH + 1));
+    for (int e = 0; e < 16; e++) set_branch(e, (e / 2) % (PUSH_DEPTH + 1));
     for (int bud = 0; bud < 2; bud++)
       for (int p = 0; p <= PUSH_DEPTH; p++)
         for (int start = 0; start < 2; start++)
@@ -732,7 +763,7 @@ module lre_tb;
     set_group(sweep + 1, 4, 2, 0);
     set_group(sweep + 2, 9, 4, 1);
     set_group(sweep + 3, 2 * PUSH_DEPTH + 1, 5, 0);
-    for (int w = 0; w < PUSH_DEPTH + 3; w++) write_branch_word(w);
+    for (int w = 0; w < 8; w++) write_branch_word(w);
     for (int w = 0; w < sweep / 2 + 2; w++) write_group_word(w);
 
     latency_figures = 1;
@@ -905,6 +936,30 @@ module lre_tb;
     wait_idle();
     check_counters("header errors");
 
+    // Two to four uncorrectable quarters in one header word. ERR_INJECT cannot make them,
+    // so the flips go into the header macros' model, the same bits in both macros.
+    set_group(12, 0, 0, 0);
+    write_group_word(6);
+    upset_header('{3, 77});                  // quarters 0 and 2
+    offer_idle_header(0);
+    upset_header('{130, 200});               // 1 and 3
+    offer_idle_header(2);
+    upset_header('{105, 118});               // 0 and 3
+    offer_idle_header(6);
+    upset_header('{225, 230, 241, 250});     // 1 and 2
+    offer_idle_header(3);
+    upset_header('{130, 200, 244, 250});     // 1, 2 and 3
+    offer_idle_header(1);
+    upset_header('{3, 77, 130, 200});        // all four
+    offer_idle_header(4);
+    upset_header('{3, 77, 150});             // 0 and 2, with 1 and 3 corrected
+    offer_idle_header(7);
+    upset_header('{5, 90});                  // 0 and 2 of an empty group
+    offer_idle_header(12);
+    offer_idle_header(0);                    // clean again
+    wait_idle();
+    check_counters("two or more bad header quarters");
+
     // Counters clear on any write
     clear_counters();
     check_counters("counters cleared");
@@ -955,6 +1010,147 @@ module lre_tb;
     end
     wait_idle();
     check_counters("header codeword sweep");
+  endtask
+
+  // R14: a register table access on an idle header's path
+  // Offsets count core edges from the reg_clk edge at which the front end captures the
+  // request, the first core edge after it being offset 1. The access takes its memory at one
+  // offset, the same for every table. We take a header at every offset of a window. Exactly
+  // one offset puts the access on the group table at the header's edge 1, on a branch macro
+  // at edge 4 or on the stacks at edge 7, which gives 12 edges, so the three aligned offsets
+  // lie 3 apart. Every other offset gives 11.
+  task automatic access_trial(input int table_id, input bit write, input int index, input int group,
+                              input int offset);
+    logic [31:0] unused;
+    bit done;
+    longint accept_edge;
+    longint capture_edge;
+    realtime capture_ns;
+
+    wait_idle();
+    if (write) load_table_data(table_contents(table_id, index));
+
+    // reg_transfer raises the request at the next falling reg_clk edge, and the front end
+    // captures it at the rising edge after that
+    @(posedge reg_clk);
+    capture_ns = $realtime + 10.0;
+    accept_edge = core_cycle + longint'($floor((capture_ns - core_edge_ns) / core_step_ns)) + offset;
+    fork
+      reg_transfer(1'b1, TBL_CMD, {15'd0, write, 2'd0, 2'(table_id), 3'd0, 9'(index)}, unused, done);
+      begin
+        @(posedge reg_clk);
+        capture_edge = core_cycle;
+      end
+      begin
+        @(negedge core_clk);
+        while (core_cycle < accept_edge - 1) @(negedge core_clk);
+        offer(group);
+      end
+    join
+
+    if (write) model.table_write(table_id, index, table_contents(table_id, index));
+    else begin
+      for (int i = 0; i < 4; i++) tbl_data_cache[i] = model.table_raw(table_id, index)[32 * i +: 32];
+    end
+    access_trials[model.next_id - 1] = '{table_id, write, int'(last_accept_cycle - capture_edge)};
+  endtask
+
+  function automatic logic [127:0] table_contents(input int table_id, input int index);
+    case (table_id)
+      0: return {7'd0, group_entry[2 * index + 1], 7'd0, group_entry[2 * index]};
+      1: return {7'd0, branch_entry[2 * index + 1], 7'd0, branch_entry[2 * index]};
+      default: return {8'd0, stack_value[index]};
+    endcase
+  endfunction
+
+  function automatic string access_kind(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  task automatic test_access_latency();
+    string table_name [4] = '{"group table", "branch lists", "lane 0 stacks", "lane 1 stacks"};
+    int edge_of_use [4] = '{1, 4, 7, 7};
+    int hits [4][2][$];
+    int seen [4][2][int];
+    int memory_edge [$];
+    int latency_min;
+    int latency_max;
+
+    // Groups of each start: even list, bud with an odd list, one branch
+    for (int s = 0; s < 4; s++) write_stack(s, s + 1, random_labels());
+    for (int e = 0; e < 12; e++) set_branch(e, e % 4);
+    for (int w = 0; w < 6; w++) write_branch_word(w);
+    set_group(0, 0, 4, 0);
+    set_group(1, 5, 3, 1);
+    set_group(2, 9, 1, 0);
+    for (int w = 0; w < 2; w++) write_group_word(w);
+
+    for (int table_id = 0; table_id < 4; table_id++) begin
+      for (int write = 1; write >= 0; write--) begin
+        for (int offset = -8; offset <= 8; offset++) begin
+          int group;
+          int index;
+          group = (offset + 8) % 3;
+          case (table_id)
+            0: index = group / 2;
+            1: index = int'(group_entry[group][9:0]) / 2;
+            default: index = int'(branch_entry[group_entry[group][9:0]][32:24]);
+          endcase
+          access_trial(table_id, write[0], index, group, offset);
+        end
+      end
+    end
+    wait_idle();
+
+    // Outcome of every offset
+    latency_min = 1000;
+    latency_max = -1;
+    foreach (access_trials[id]) begin
+      access_trial_t trial;
+      int latency;
+      trial = access_trials[id];
+      if (!first_copy_latency.exists(id)) begin
+        fail($sformatf("header %0d placed against a table access sent no first copy", id));
+        continue;
+      end
+      latency = first_copy_latency[id];
+      if (latency < latency_min) latency_min = latency;
+      if (latency > latency_max) latency_max = latency;
+      seen[trial.table_id][trial.write][trial.offset] = latency;
+      if (latency == LATENCY + 1) hits[trial.table_id][trial.write].push_back(trial.offset);
+      else if (latency != LATENCY)
+        fail($sformatf("%s %s, header at offset %0d: first copy after %0d edges", table_name[trial.table_id],
+                       access_kind(trial.write), trial.offset, latency));
+      if (latency > 13) fail($sformatf("header %0d first copy after %0d edges, over the limit of 13", id, latency));
+    end
+
+    for (int table_id = 0; table_id < 4; table_id++) begin
+      for (int write = 0; write < 2; write++) begin
+        string what;
+        what = $sformatf("%s %s", table_name[table_id], access_kind(write[0]));
+        if (hits[table_id][write].size() != 1) begin
+          fail($sformatf("%s: %0d offsets gave %0d edges, expected exactly one", what, hits[table_id][write].size(),
+                         LATENCY + 1));
+          continue;
+        end
+        if (!seen[table_id][write].exists(hits[table_id][write][0] - 1)
+            || !seen[table_id][write].exists(hits[table_id][write][0] + 1))
+          fail($sformatf("%s: offsets beside the aligned one were not reached", what));
+        memory_edge.push_back(hits[table_id][write][0] + edge_of_use[table_id]);
+        $display("%s: %0d edges with the access at edge %0d of the header, which was taken at offset %0d", what,
+                 LATENCY + 1, edge_of_use[table_id], hits[table_id][write][0]);
+      end
+    end
+    foreach (memory_edge[i])
+      if (memory_edge[i] != memory_edge[0])
+        fail($sformatf("table accesses take their memory at offsets %p", memory_edge));
+    if (memory_edge.size() > 0) $display("a table access takes its memory at offset %0d", memory_edge[0]);
+
+    $display("FIGURE access_first_copy_latency_max %0d", latency_max);
+    $display("FIGURE access_first_copy_latency_min %0d", latency_min);
+    $display("access latency measured over %0d headers", access_trials.size());
+    check_counters("after the access latency sweep");
   endtask
 
   // Copy order across groups of every size
@@ -1409,6 +1605,7 @@ module lre_tb;
 
     case (test_name)
       "workload": test_workload();
+      "access_latency": test_access_latency();
       "latency": test_latency();
       "errors": test_errors();
       "ecc_sweep": test_ecc_sweep();
