@@ -168,7 +168,7 @@ early: place
 # checks and the sign-off command. Each runs even when one before it fails, and any failure
 # fails the target. SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS =
-OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-shift check-reset-x check-eco check-eco-case
+OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-shift check-reset-x check-eco check-eco-case views
 
 signoff: gds placed-netlist $(ECO_OUT)/final.gds
 	status=0; \
