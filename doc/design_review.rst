@@ -98,7 +98,8 @@ runs are named by their plusargs.
      - Synthesis maps to LVT and RVT, and repair promotes to SLVT by slack
        only. The banned-cell count is reported at every layout and kept under
        10%.
-     - the banned-cell count in each run record
+     - ``make check-targets`` on every final layout (0 banned cells in run
+       signoff-3), and the ECO's own count (run eco-2)
    * - R11
      - An empty group (count 0, no bud) made no job, so no header read. The
        next group's first job read the empty group's header, and every later
@@ -123,7 +124,8 @@ runs are named by their plusargs.
      - Integration places every engine at the same offset to the bump array,
        modulo the 100 um period of one rail, in the same orientation. The
        integration notes make this a placement rule.
-     - integration notes
+     - sign-off ``ir`` with one feed point under each bump at that offset
+       (run signoff-3)
    * - R14
      - With an idle engine, a register table access that takes the group table at edge 1, a branch macro at edge 4 or the stacks at edge 7 delays the first copy to 12 edges, while the specification said 11 whatever happens.
      - wrong claim
@@ -138,7 +140,7 @@ runs are named by their plusargs.
      - Header error injection under traffic had two rules for its target: the first write after the core performs the write, or the first write after the acknowledge.
      - open outcome
      - The first header written after the core performs the ERR_INJECT write.
-     - specification only
+     - ``test=live_tables``
    * - R17
      - A stack write goes to both lanes, and it was open which copy gets the injected flips and how ECC_STACK counts.
      - open outcome
@@ -148,7 +150,8 @@ runs are named by their plusargs.
      - The job queue's safety argument said a pop always comes before the jobs of a read arrive, which a stack hole at the pop edge contradicts.
      - wrong argument
      - The argument counts the arrival edge and every job the walker emits. An assertion checks the occupancy.
-     - walker assertion, every bench run
+     - walker assertion ``queue_bound``, in every run of ``make bench-depth``
+       at push depths 3 to 5 (CI)
    * - R19
      - A four-branch list from an odd entry gives three jobs and then one, so the claim of at least two jobs every walker cycle was false.
      - wrong claim

@@ -144,8 +144,9 @@ Error injection
 ---------------
 
 ERR_INJECT flips bits of the next memory word written after the core performs
-the ERR_INJECT write, which happens a few core cycles before ``reg_ack``
-rises. With bit 31 clear it acts on the next table write, and bit positions count in the 128-bit word
+the ERR_INJECT write, which happens about three reg_clk cycles before
+``reg_ack`` rises (the acknowledge's two synchronizer stages and the ``reg_ack``
+flop). With bit 31 clear it acts on the next table write, and bit positions count in the 128-bit word
 (positions above 127 flip nothing). With bit 31 set it acts on the next header
 written into the header buffer, and positions count in the 512-bit header word.
 Bits 511:480 of the header word belong to no codeword, so flips there change

@@ -125,11 +125,24 @@ package lre_model_pkg;
     bit starts_group;
     copy_header_t header[$];
     logic [63:0] desc[$];
+    int variant[$];
 
-    function void add(copy_header_t h, logic [63:0] d);
-      foreach (header[i]) if (header[i] == h && desc[i] == d) return;
+    // A copy that both header variants give alike is marked -1
+    function void add(copy_header_t h, logic [63:0] d, int header_variant = 0);
+      foreach (header[i]) begin
+        if (header[i] == h && desc[i] == d) begin
+          if (variant[i] != header_variant) variant[i] = -1;
+          return;
+        end
+      end
       header.push_back(h);
       desc.push_back(d);
+      variant.push_back(header_variant);
+    endfunction
+
+    function int variant_of(copy_header_t h, logic [63:0] d);
+      foreach (header[i]) if (header[i] == h && desc[i] == d) return variant[i];
+      return -1;
     endfunction
 
     function bit accepts(copy_header_t h, logic [63:0] d);
@@ -145,6 +158,16 @@ package lre_model_pkg;
     longint accept_cycle;
     bit idle;
     int flip[$];
+
+    // A header that may or may not carry the flips of an injection under traffic
+    bit candidate;
+    int candidate_flip[$];
+    bit quarter_corrected [2][4];
+    bit quarter_uncorrectable [2][4];
+    realtime accept_ns;
+    int clean_copies;
+    int flipped_copies;
+    int unclear_copies;
   endclass
 
   class lre_model;
@@ -169,6 +192,9 @@ package lre_model_pkg;
     int unsigned copy_count;
     int table_flip [$];
     int header_flip [$];
+    bit window_open;
+    int window_flip [$];
+    lre_header window_headers [$];
 
     // Scoreboard
     lre_header pending [$];
@@ -206,6 +232,8 @@ package lre_model_pkg;
       copy_count = 0;
       table_flip.delete();
       header_flip.delete();
+      window_open = 0;
+      window_flip.delete();
       pending.delete();
       expected.delete();
       current = null;
@@ -243,6 +271,26 @@ package lre_model_pkg;
           header_flip.push_back(256 + b);
         end
       end
+    endfunction
+
+    // Header injection written under traffic. The target is only known from the copies,
+    // so every header taken while the window is open is expanded with and without the
+    // flips, and settle() counts the variant that was seen.
+    function void open_window(logic [31:0] value);
+      set_inject(value);
+      window_flip = header_flip;
+      header_flip.delete();
+      window_headers.delete();
+      window_open = 1;
+    endfunction
+
+    function void close_window();
+      window_open = 0;
+    endfunction
+
+    function void settle(lre_header h, int header_variant);
+      for (int q = 0; q < 4; q++)
+        count_ecc(ECC_HEADER, h.quarter_corrected[header_variant][q], h.quarter_uncorrectable[header_variant][q]);
     endfunction
 
     function logic [31:0] inject_after_use(logic [31:0] value);
@@ -306,8 +354,16 @@ package lre_model_pkg;
       h.desc = desc;
       h.accept_cycle = cycle;
       h.idle = 0;
+      h.clean_copies = 0;
+      h.flipped_copies = 0;
+      h.unclear_copies = 0;
       h.flip = header_flip;
       header_flip.delete();
+      h.candidate = window_open;
+      if (window_open) begin
+        h.candidate_flip = window_flip;
+        window_headers.push_back(h);
+      end
       pending.push_back(h);
       headers_accepted++;
       return h;
@@ -316,7 +372,7 @@ package lre_model_pkg;
     // Copy building
 
     function void fill_branch_copy(lre_copy c, int id, logic [383:0] window, logic [31:0] handle, bit header_error,
-                                   logic [127:0] branch_codeword, bit first, bit last);
+                                   logic [127:0] branch_codeword, bit first, bit last, int header_variant = 0);
       decoded_t branch;
       decoded_t stack_word_read;
       logic [127:0] stack_words [$];
@@ -333,7 +389,7 @@ package lre_model_pkg;
 
       // Unrewritten copy with port and next hop zero
       if (branch.uncorrectable) begin
-        c.add({window, {(HW - 384){1'b0}}}, {handle, 8'h00, 16'h0000, 3'd0, 1'b0, 1'b1, 1'b0, first, last});
+        c.add({window, {(HW - 384){1'b0}}}, {handle, 8'h00, 16'h0000, 3'd0, 1'b0, 1'b1, 1'b0, first, last}, header_variant);
         return;
       end
 
@@ -356,7 +412,7 @@ package lre_model_pkg;
           header[HW-1 -: 32] = lse(stack_word_read.data[3 + 20 * n +: 20], top[11:9], 1'b0, ttl);
         end
         desc = {handle, branch.data[7:0], branch.data[23:8], 3'(push), 1'b0, error, 1'(top[7:0] <= 8'd1), first, last};
-        c.add(header, desc);
+        c.add(header, desc, header_variant);
       end
     endfunction
 
@@ -366,33 +422,38 @@ package lre_model_pkg;
       logic [447:0] read_back;
       logic [127:0] codeword;
       logic [127:0] group_words [$];
-      logic [383:0] window;
-      logic [31:0] handle;
-      bit header_error;
+      logic [383:0] window [2];
+      logic [31:0] handle [2];
+      bit header_error [2];
+      int flips [$];
+      int variants;
       decoded_t quarter;
       decoded_t entry;
       decoded_t groups [$];
       int group_index;
       int count;
       bit bud;
-      bit quarter_corrected [4];
-      bit quarter_uncorrectable [4];
 
-      // Header ring word as read
+      // Header ring word as read, and as read with the window's flips
       stored = {h.window, h.desc};
-      header_error = 0;
-      for (int q = 0; q < 4; q++) begin
-        codeword = ecc_encode(120'(stored[112 * q +: 112]), 112);
-        foreach (h.flip[i])
-          if (h.flip[i] >= 120 * q && h.flip[i] < 120 * q + 120) codeword[h.flip[i] - 120 * q] = ~codeword[h.flip[i] - 120 * q];
-        quarter = ecc_decode(codeword, 112);
-        read_back[112 * q +: 112] = quarter.data[111:0];
-        quarter_corrected[q] = quarter.corrected;
-        quarter_uncorrectable[q] = quarter.uncorrectable;
-        header_error |= quarter.uncorrectable;
+      variants = h.candidate ? 2 : 1;
+      for (int r = 0; r < variants; r++) begin
+        flips = h.flip;
+        if (r == 1) flips = {flips, h.candidate_flip};
+        header_error[r] = 0;
+        for (int q = 0; q < 4; q++) begin
+          codeword = ecc_encode(120'(stored[112 * q +: 112]), 112);
+          foreach (flips[i])
+            if (flips[i] >= 120 * q && flips[i] < 120 * q + 120) codeword[flips[i] - 120 * q] = ~codeword[flips[i] - 120 * q];
+          quarter = ecc_decode(codeword, 112);
+          read_back[112 * q +: 112] = quarter.data[111:0];
+          h.quarter_corrected[r][q] = quarter.corrected;
+          h.quarter_uncorrectable[r][q] = quarter.uncorrectable;
+          header_error[r] |= quarter.uncorrectable;
+        end
+        window[r] = read_back[447:64];
+        handle[r] = read_back[63:32];
       end
-      window = read_back[447:64];
-      handle = read_back[63:32];
 
       // Group entry, both versions while a write is in flight
       group_index = int'(h.desc[8:0]);
@@ -411,8 +472,10 @@ package lre_model_pkg;
         count = 0;
         bud = 1;
       end
-      // The discard job of an empty group reads its header too
-      for (int q = 0; q < 4; q++) count_ecc(ECC_HEADER, quarter_corrected[q], quarter_uncorrectable[q]);
+
+      // The discard job of an empty group reads its header too. A candidate is counted
+      // once its variant is known.
+      if (!h.candidate) settle(h, 0);
       if (count == 0 && !bud) return;
 
       // Group entry that could not be corrected gives one unrewritten copy
@@ -421,7 +484,8 @@ package lre_model_pkg;
         c = new();
         c.header_id = h.id;
         c.starts_group = 1;
-        c.add({window, {(HW - 384){1'b0}}}, {handle, 8'h00, 16'h0000, 3'd0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1});
+        for (int r = 0; r < variants; r++)
+          c.add({window[r], {(HW - 384){1'b0}}}, {handle[r], 8'h00, 16'h0000, 3'd0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1}, r);
         expected.push_back(c);
         return;
       end
@@ -432,9 +496,10 @@ package lre_model_pkg;
         c = new();
         c.header_id = h.id;
         c.starts_group = 1;
-        foreach (groups[v])
-          c.add({window[351:0], {(HW - 352){1'b0}}},
-                {handle, groups[v].data[29:22], 16'h0000, 3'd0, 1'b1, header_error, 1'b0, 1'b1, 1'(count == 0)});
+        for (int r = 0; r < variants; r++)
+          foreach (groups[v])
+            c.add({window[r][351:0], {(HW - 352){1'b0}}},
+                  {handle[r], groups[v].data[29:22], 16'h0000, 3'd0, 1'b1, header_error[r], 1'b0, 1'b1, 1'(count == 0)}, r);
         expected.push_back(c);
       end
 
@@ -450,8 +515,10 @@ package lre_model_pkg;
           e = (int'(groups[v].data[9:0]) + i) % 1024;
           words.push_back(branch_word[e / 2]);
           if (h.id < branch_old_before[e / 2]) words.push_back(branch_old[e / 2]);
-          foreach (words[b])
-            fill_branch_copy(c, h.id, window, handle, header_error, words[b] >> (64 * (e % 2)), c.starts_group, i == count - 1);
+          for (int r = 0; r < variants; r++)
+            foreach (words[b])
+              fill_branch_copy(c, h.id, window[r], handle[r], header_error[r], words[b] >> (64 * (e % 2)), c.starts_group,
+                               i == count - 1, r);
           if (v == 0) begin
             decoded_t branch;
             branch = ecc_decode(words[0] >> (64 * (e % 2)), 57);
@@ -492,6 +559,13 @@ package lre_model_pkg;
         return null;
       end
       void'(expected.pop_front());
+      if (current.candidate) begin
+        case (c.variant_of(header, desc))
+          0: current.clean_copies++;
+          1: current.flipped_copies++;
+          default: current.unclear_copies++;
+        endcase
+      end
       copies_matched++;
       copy_count++;
       return c;

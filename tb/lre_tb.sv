@@ -192,6 +192,7 @@ module lre_tb;
         lre_header h;
         h = model.accept(hdr_window, hdr_desc, core_cycle);
         h.idle = offer_idle;
+        h.accept_ns = $realtime;
         if (trace) $display("%0d accept header %0d group %0d handle %h", core_cycle, h.id, hdr_desc[8:0], hdr_desc[63:32]);
         accept_count++;
         last_accept = 1;
@@ -1371,6 +1372,7 @@ module lre_tb;
   task automatic test_live_tables();
     int low_groups [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
     int high_groups [$] = '{8, 9, 10, 11, 12, 14, 15};
+    int offsets [$] = '{-60, -44, -40, -38, -37, -24, -12, 0, 6, 9, 24, 46};
     logic [31:0] count;
     int copies_before;
 
@@ -1410,6 +1412,99 @@ module lre_tb;
     stream(120, high_groups);
     wait_idle();
     check_counters("after live table access");
+
+    // Two flips in one quarter mark every copy of the header that carries them
+    foreach (offsets[i]) begin
+      int q;
+      q = 1 + i % 3;
+      inject_in_stream(offsets[i], inject_word(1, 1, 120 * q + 7 + 3 * i, 1, 120 * q + 60 + i), low_groups);
+    end
+  endtask
+
+  // R16: ERR_INJECT for a header written while headers stream in
+  // The ports bound the target from both sides. A header taken before reg_req rose cannot
+  // carry the flips, and the first header taken after reg_ack rose is the latest that can.
+  // The stream starts `offset` core cycles after the request rises, so that the window
+  // catches the stream's head, its middle or its tail.
+  task automatic inject_in_stream(input int offset, input logic [31:0] value, input int groups [$]);
+    logic [31:0] unused;
+    bit done;
+    realtime raise_ns;
+    realtime ack_ns;
+    bit closed;
+    int in_count;
+    int hits [$];
+    lre_header hit;
+    int hit_place;
+    string ack_side;
+
+    wait_idle();
+    @(negedge reg_clk);
+    model.open_window(value);
+    fork
+      begin
+        repeat (8) @(negedge reg_clk);
+        fork
+          reg_transfer(1'b1, ERR_INJECT, value, unused, done);
+          begin
+            @(posedge reg_req);
+            raise_ns = $realtime;
+            @(posedge reg_ack);
+            ack_ns = $realtime;
+          end
+        join
+      end
+      begin
+        repeat (98 + offset) @(negedge core_clk);
+        stream(24, groups);
+      end
+    join
+
+    // Headers after the acknowledge close the window
+    stream(4, groups);
+    model.close_window();
+    wait_idle();
+
+    closed = 0;
+    in_count = 0;
+    foreach (model.window_headers[i]) begin
+      lre_header h;
+      bit in_window;
+      h = model.window_headers[i];
+      in_window = h.accept_ns >= raise_ns && !closed;
+      if (in_window) begin
+        in_count++;
+        closed = h.accept_ns > ack_ns;
+      end
+      if (h.flipped_copies + h.clean_copies == 0 || h.unclear_copies > 0)
+        fail($sformatf("header %0d sent no copy that tells whether it carries the flips", h.id));
+      if (h.flipped_copies > 0 && h.clean_copies > 0)
+        fail($sformatf("header %0d sent %0d copies with the flips and %0d without", h.id, h.flipped_copies,
+                       h.clean_copies));
+      if (h.flipped_copies > 0 && !in_window)
+        fail($sformatf("header %0d carries the flips, taken at %0.1f ns, outside the window from reg_req at %0.1f ns to the first header after reg_ack at %0.1f ns",
+                       h.id, h.accept_ns, raise_ns, ack_ns));
+      if (h.flipped_copies > 0 && in_window) begin
+        hits.push_back(h.id);
+        hit = h;
+        hit_place = in_count;
+      end
+      model.settle(h, int'(h.flipped_copies > 0));
+    end
+    if (!closed) fail("no header was taken after reg_ack rose");
+    if (hits.size() != 1)
+      fail($sformatf("stream offset %0d: %0d headers in the window carry the flips %p, expected exactly one", offset,
+                     hits.size(), hits));
+    else begin
+      ack_side = (hit.accept_ns > ack_ns) ? "after" : "before";
+      $display("header injection at stream offset %0d: header %0d of %0d in the window carries the flips, taken %0.1f ns after reg_req, %0.1f ns %s reg_ack",
+               offset, hit_place, in_count, hit.accept_ns - raise_ns, (hit.accept_ns > ack_ns) ? hit.accept_ns - ack_ns : ack_ns - hit.accept_ns,
+               ack_side);
+    end
+
+    reg_expect(ERR_INJECT, model.inject_after_use(value), "ERR_INJECT after a header under traffic");
+    err_inject_value = model.inject_after_use(value);
+    check_counters($sformatf("header injection at stream offset %0d", offset));
   endtask
 
   // Core reset: idle, in traffic, and in each reg_clk cycle of a transfer
