@@ -3,59 +3,119 @@ Integration notes
 =================
 
 Woodlark-LRE is delivered as one hard block, ``lre``, which the router places
-eight times, once in each packet-processing slice. This page lists what chip
+eight times, once in each packet-processing slice. This page gives what chip
 integration needs to place, feed and time it. The ports and registers are in
 the interface description, and the block's own plan is in the specification.
+Two levels are handed off: ``lre`` is the frozen block and ``lre_eco`` the same
+layout re-closed on the late kit update. Figures below come from the whole
+sign-off run signoff-3 of both levels, from a clean checkout. The two levels
+share one layout, since the ECO changed no cell (its record is eco-2).
 
 Views
 =====
 
-``make views`` writes the hand-off views under ``build/lre/views/``.
+``make views`` writes the views of ``lre`` under ``build/lre/views/`` and those
+of ``lre_eco`` under ``build/lre_eco/views/``, each from its level's final
+database, then checks the timing views.
 
-==========  ==========================================================
-View        Contents
-==========  ==========================================================
-GDS         the routed block with its nine SRAMs merged
-LEF         abstract with pins on M4 to M7 and the M9 supply straps
-Liberty     one timing view for each corner (SS, TT, FF), each written
-            in a session of its own
-netlist     the final Verilog netlist, scan chains stitched
-SPEF        parasitics for each corner
-SDC         the block's constraints in each mode
-==========  ==========================================================
+======================  =====================================================
+File                    Contents
+======================  =====================================================
+lre.gds                 the routed block with its nine SRAMs merged
+lre.lef                 abstract: pins on M4 to M7, supply pins on the M9
+                        straps, every layer from M1 to M9 closed over the die
+lre.v                   final netlist without filler, decap and tap cells,
+                        scan chains stitched
+lre_SS.lib, _TT, _FF    timing model of cell ``lre``, one session a corner,
+                        timed on that corner's SPEF without port drivers
+lre_SS.spef, _TT, _FF   parasitics of each corner, extracted with the level's
+                        own rules (the kit update's rules for ``lre_eco``)
+lre_func.sdc, _shift    resolved constraints of each mode, with no reference
+                        to any file outside the folder
+======================  =====================================================
 
-Placement
-=========
+``make views`` also checks every timing view against the block's own timing at
+its corner, through a top that instantiates ``lre`` once (specification,
+Clock, Timing views). Every figure of both levels agreed within 0.6 ps, against
+a tolerance of 2 ps. The timing views carry no port drivers, so the chip's own
+drivers count once.
 
-The die is 174.96 x 209.52 um (36,658 um2). The block is placed unrotated (R0). Its pins face the slice's data flow: the
-header input on the west edge towards the label lookup stage, both copy ports
-on the east edge towards egress queuing (lane 0 in the upper half, lane 1 in
-the lower half, in bit order), and the register port, scan, clocks and resets
-on the north edge.
+Placement and routing over the block
+====================================
 
-The block's IR drop was signed off with one feed point on its M9 straps under
-each bump of the chip's bump array (50 um pitch, rails alternating, so one
-rail repeats every 100 um). The drop depends on where the bumps fall over the
-block, so every engine must be placed at the same offset to the bump array,
-modulo 100 um in x and in y, and in the same orientation. A placement at
-another offset, or mirrored, needs its own IR analysis before it is used.
+The die is 174.96 x 209.52 um (36,658 um2). The block is placed unrotated (R0).
+Its pins face the slice's data flow: the header input on the west edge towards
+the label lookup stage, both copy ports on the east edge towards egress
+queuing (lane 0 in the upper half, lane 1 in the lower half, in bit order), and
+the register port, scan, clocks and resets on the north edge. Signal pins are
+on M4 and M6 (west and east) and M5 and M7 (north).
 
-Clocks and resets
+The block uses M1 to M7 for signals and M8 and M9 for its supply grid, and the
+LEF closes every one of those layers over the whole die. The chip routes no
+signal over the block. Its supply meets the block's M9 straps, which are the
+block's VDD and VSS pins.
+
+The copy ports are wide. At ``PUSH_DEPTH`` = 5 a copy header is
+384 + 32 x 5 = 544 bits, so each lane drives 1 + 544 + 64 = 609 outputs and the
+east edge carries 1,218 pins. Egress queuing must take both lanes at that width
+in every cycle.
+
+Power and IR drop
 =================
+
+=================================  =================  ===================
+Figure                             lre (signoff-3)    lre_eco (signoff-3)
+=================================  =================  ===================
+Power on the workload, TT          29.83 mW           29.87 mW
+of which the nine SRAMs            25.06 mW           25.06 mW
+Static IR drop, VDD                1.28%              1.28%
+Static IR drop, VSS                1.05%              1.05%
+=================================  =================  ===================
+
+The SRAMs count as the specification gives them (3.0 mW for each 256x128 and
+2.0 mW for each 64x256), since their views have typical timing only and a
+placeholder power. The drop was computed with ideal supplies at one point on
+the block's M9 straps under each bump of the chip's array (50 um pitch, rails
+alternating, 14 points on VDD and 16 on VSS). It is the block's own share of
+the 2% limit, so about 0.7% of the supply remains for the chip's grid above
+M9, its bumps and package. The power comes from a run without cell delays, so
+glitch power is not included.
+
+The drop depends on where the bumps fall over the block, so every engine must
+be placed at the same offset to the bump array, modulo 100 um in x and in y, and
+in the same orientation. A placement at another offset, or mirrored, needs its
+own IR analysis before it is used.
+
+Clocks
+======
 
 =========  ========  ==================================================
 Port       Period    Notes
 =========  ========  ==================================================
-core_clk   909 ps    driven to the block's north-centre pin
+core_clk   909 ps    north-centre pin, tree balanced over the core
 reg_clk    10 ns     asynchronous to core_clk
 =========  ========  ==================================================
 
-Both resets are asynchronous at the port, active low, and must be held for at
-least 50 ns with both clocks running. Scan shift runs both clocks at 10 ns with
-``scan_en`` high. Chains 0 to 15 are on core_clk and chain 16 on reg_clk.
+The chip balances its own tree against the block's insertion delay. The table
+gives the clock arrival at the block's registers, from its clock pin, midway
+between early and late with the 5% OCV, at each corner.
 
-Timing budgets
-==============
+=====  ============  ===========================  ===========================
+Level  Corner        core_clk (7,564 flops)       reg_clk (87 flops)
+=====  ============  ===========================  ===========================
+lre    SS            262.6 ps (253.4 to 276.1)    145.4 ps (143.7 to 148.9)
+lre    TT            191.9 ps (182.4 to 204.9)    103.6 ps (101.6 to 107.2)
+lre    FF            152.1 ps (142.4 to 165.7)    80.4 ps (77.9 to 84.1)
+=====  ============  ===========================  ===========================
+
+Each entry is the mean arrival, with the earliest and latest flop in
+parentheses. With the kit update's capacitance the ECO level's means are 1.0
+to 3.4 ps later (core_clk 264.5, 193.2 and 153.1 ps, reg_clk 148.8, 105.9 and
+81.9 ps at SS, TT and FF). The SRAM clock pins hang on the register tree and
+arrive within 30 ps of the mean, which a check in the flow holds.
+
+Timing budgets and hold margin
+==============================
 
 =====================  ============  =========================================
 Interface              Budget        Reference
@@ -66,4 +126,51 @@ register port          5 ns          both ways, from reg_clk
 =====================  ============  =========================================
 
 The budgets count from the mean clock arrival at the block's registers. Every
-port is driven and loaded as by a BUFx2 with 4 fF.
+port is driven and loaded as by a BUFx2 with 4 fF, and the minimum input and
+output delays are 0.
+
+The chip times the eight engines flat, and on this kit flat timing has read
+hold inside a block 4 to 6 ps worse than the block alone. The block therefore
+keeps at least 10 ps of hold at every endpoint at FF (specification, Clock,
+Hold margin). At its ports, with the minimum delays of 0, it keeps:
+
+=========  =================  ===================  ===================
+Ports      lre (signoff-3)    lre_eco (signoff-3)  Worst endpoint
+=========  =================  ===================  ===================
+inputs     +10.7 ps           +12.0 ps             hdr_window[21]
+outputs    +43.5 ps           +43.3 ps             copy0_header[156]
+=========  =================  ===================  ===================
+
+These are the worst hold slacks at FF.
+
+At SS the worst setup slack is +81.1 ps inside the block, +104.0 ps at the
+header inputs and +174.9 ps at the functional outputs (``hdr_ready``).
+
+Scan
+====
+
+Scan shift runs both clocks at 10 ns with ``scan_en`` high. Every flop is on a
+chain, each chain's scan input drives the first flop and the last flop drives
+``scan_out``. The scan flops have only an inverted output, so the data inverts at
+every stage.
+
+=========  =======================  ========  ==============
+Chains     Flops                    Clock     Shift period
+=========  =======================  ========  ==============
+0 to 15    472 or 473 each, 7,564   core_clk  10 ns
+16         87                       reg_clk   10 ns
+=========  =======================  ========  ==============
+
+A full load of the longest chain takes 473 shift cycles (4.73 us). No chain
+crosses a clock domain, and none ends on a synchronizer's first stage.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the port, and each is
+synchronized by two flops in its own domain. Each must be held low for at least
+50 ns with both clocks running (55 core_clk cycles, 5 reg_clk cycles). After a
+core reset ends, the engine waits 64 core_clk cycles (58 ns) before it looks
+at the register request, so that a request served just before the reset is not
+served twice. ``hdr_ready`` is low and no ``reg_ack`` is raised while the logic
+behind the port is in reset.

@@ -23,12 +23,18 @@ Run                         Stage reached                WNS           TNS  Hold
 ``eco-1``                   ECO GDS, whole sign-off,     +76.4         0    +8.8 (FF)     \-        0      19,016 (55%)
                             FAIL (frozen)
 ``hold-22``                 GDS, sign-off slack run      +81.1         0    +10.7 (FF)    \-        \-     19,400 (55%)
+``signoff-3`` (lre)         GDS, whole sign-off, PASS    +81.1         0    +10.7 (FF)    56        0      19,400 (55%)
+``signoff-3`` (lre_eco)     ECO GDS, whole sign-off,     +78.3         0    +11.9 (FF)    \-        0      19,400 (55%)
+                            OPEN (frozen)
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
 
 The synthesis runs that chose ``PUSH_DEPTH`` are in
 ``synthesis-push-depth.rst``. ``signoff-1`` and ``signoff-2`` ran on the
 reset-masked RTL (29,364 cells) and differ only in the port buffer that
 ``signoff-2`` restores after repair.
+
+``signoff-3`` rebuilt both levels from a clean checkout, and ``eco-2`` is the
+record of its ECO, which changed nothing.
 
 ``eco-1`` is the first run of the ECO level ``lre_eco``, on the layout of
 ``signoff-2`` with the kit update's 10% more capacitance on M2 to M5 in its
