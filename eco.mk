@@ -4,9 +4,10 @@ ECO_DIR = $(CURDIR)/build/eco
 ECO_KIT = $(ECO_DIR)/kit
 ECO_OUT = $(CURDIR)/build/lre_eco
 
-# Fill and decap cells that the ECO puts back, as the flow fills
-ECO_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Fill and decap cells that the ECO puts back, as the flow fills. Rows next to RVT cells
+# take RVT fill, since the implant layers must match.
+ECO_FILL_TYPES = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+ECO_FILL_CELLS = $(foreach vt,L R,$(addsuffix _ASAP7_75t_$(vt),$(ECO_FILL_TYPES)))
 
 .PHONY: eco kit-update check-eco check-eco-case
 
