@@ -26,6 +26,8 @@ Run                         Stage reached                WNS           TNS  Hold
 ``signoff-3`` (lre)         GDS, whole sign-off, PASS    +81.1         0    +10.7 (FF)    56        0      19,400 (55%)
 ``signoff-3`` (lre_eco)     ECO GDS, whole sign-off,     +78.3         0    +11.9 (FF)    \-        0      19,400 (55%)
                             OPEN (frozen)
+``eco-repair``              ECO stage on a forced hold   +64.4 (est.)  0    +5.9 (est.)   \-        0      \-
+                            miss, no sign-off
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
 
 The synthesis runs that chose ``PUSH_DEPTH`` are in
@@ -34,7 +36,9 @@ reset-masked RTL (29,364 cells) and differ only in the port buffer that
 ``signoff-2`` restores after repair.
 
 ``signoff-3`` rebuilt both levels from a clean checkout, and ``eco-2`` is the
-record of its ECO, which changed nothing.
+record of its ECO, which changed nothing. ``eco-repair`` ran the ECO stage with
+25 ps of hold uncertainty to exercise its repair branch (its hold figure is
+against that uncertainty).
 
 ``eco-1`` is the first run of the ECO level ``lre_eco``, on the layout of
 ``signoff-2`` with the kit update's 10% more capacitance on M2 to M5 in its

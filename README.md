@@ -104,8 +104,9 @@ were added to it.
 
 * The ECO level is open on the frozen check (signoff/pending, a fault of the
   sign-off command on an ECO that changes nothing). The ECO's repair branch
-  (sizing, hold buffers, incremental reroute) has never run, since nothing
-  missed, so it is untested.
+  (sizing, hold buffers, incremental reroute) ran once, on a hold miss forced
+  by a larger uncertainty (run eco-repair), and not on a real kit change, and
+  sign-off was not run on that layout.
 * One mutant survives (control 109, the lane 1 reload of the shared
   next-header register). It is equivalent under the rule that the pair holding
   a lane 1 job never starts the next group. That rule is an assertion
