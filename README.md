@@ -77,9 +77,8 @@ tools/README.rst.
 
 `make signoff` took 35 minutes from a fresh clone with an empty build folder
 and an empty HOME (run signoff-3), and its final DEF is byte for byte the one
-that the working build made from the same settings. `make ci` took 6 to 11
-minutes from a fresh clone before the testbench runs at push depths 3 to 5
-were added to it.
+that the working build made from the same settings. `make ci` passed its 19
+steps in 394 s from a fresh clone of commit 3d57764 with an empty HOME.
 
 `build/` may be a link to a cache folder. Nothing in it is committed.
 
