@@ -28,6 +28,10 @@ Run                         Stage reached                WNS           TNS  Hold
                             OPEN (frozen)
 ``eco-repair``              ECO stage on a forced hold   +64.4 (est.)  0    +5.9 (est.)   \-        0      \-
                             miss, no sign-off
+``release-1.0`` (lre)       GDS, whole sign-off and      +81.1         0    +10.7 (FF)    56        0      19,400 (55%)
+                            release, PASS
+``release-1.0`` (lre_eco)   ECO GDS, OPEN; release FAIL  +78.3         0    +11.9 (FF)    \-        0      19,400 (55%)
+                            (frozen)
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
 
 The synthesis runs that chose ``PUSH_DEPTH`` are in
@@ -35,6 +39,8 @@ The synthesis runs that chose ``PUSH_DEPTH`` are in
 reset-masked RTL (29,364 cells) and differ only in the port buffer that
 ``signoff-2`` restores after repair.
 
+``release-1.0`` is the release run (``make signoff`` and ``--release`` on each
+level) of commit 04b2483, with the same layout and figures as ``signoff-3``.
 ``signoff-3`` rebuilt both levels from a clean checkout, and ``eco-2`` is the
 record of its ECO, which changed nothing. ``eco-repair`` ran the ECO stage with
 25 ps of hold uncertainty to exercise its repair branch (its hold figure is

@@ -12,9 +12,11 @@ and placed eight times in the chip.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `signoff-3` (runs/signoff-3.rst),
-which rebuilt both levels from a clean checkout of commit f48fb33, unless the
-row names another run. Slack is at the slow corner (SS, 0.63 V, 100 C) in
+Figures come from the release run `release-1.0` (runs/release-1.0.rst), which
+rebuilt both levels from a clean checkout of commit 04b2483 and gave the same
+layout and the same figures as the run before it, `signoff-3`
+(runs/signoff-3.rst, whose record has the report lines), unless the row names
+another run. Slack is at the slow corner (SS, 0.63 V, 100 C) in
 functional mode, hold at the worst corner, with extracted parasitics and 5%
 OCV. The ECO level `lre_eco` shares the layout, since the ECO changed no cell.
 
@@ -48,6 +50,30 @@ changes nothing and the command refuses to compare a layout with itself. That
 item stands in signoff/pending with a reason starting `tool:`, the project's
 own comparison (`eco/check_frozen.py`, run by `make eco`) stands in for it, and
 `lre_eco` therefore reads SIGNOFF OPEN: the ECO level is **not signed off**.
+
+## Release 1.0
+
+Release 1.0 is commit 04b2483. From a fresh clone, `make signoff` ran once
+(36 minutes) and `signoff run --release` ran on each level (17 minutes each),
+at 8 layout threads (runs/release-1.0.rst).
+
+* Signed off: the frozen block `lre`, `SIGNOFF PASS` in `make signoff` and
+  `SIGNOFF PASS` with `--release`, at every target of the specification and
+  the die-area goal.
+* Open: the ECO level `lre_eco`. It reads `SIGNOFF OPEN` in `make signoff`,
+  with the frozen check as its only open item, and `SIGNOFF FAIL` with
+  `--release`, whose bars allow nothing open. The frozen check cannot run
+  because the ECO changed nothing and the sign-off command refuses to compare
+  a layout with itself. This is a fault of the command, kept in
+  signoff/pending under a `tool:` reason, and `eco/check_frozen.py` stands in
+  for it (no banned cell, no macro or pin moved, 0% of cells changed).
+* Estimates: the SRAM views are typical only, so paths through the SRAMs and
+  the power and IR figures are estimates. DRC ran on the 76 of the die's 378
+  windows that the command draws. Glitch power is left out.
+* Views: `make views` writes GDS, LEF, netlist, Liberty and SPEF for SS, TT
+  and FF and SDC for both modes, for `lre` in build/lre/views and for
+  `lre_eco` in build/lre_eco/views. The integration notes (doc/integration.rst)
+  list them with what the chip needs. The ECO's record is runs/eco-2.rst.
 
 ## RTL freeze
 
