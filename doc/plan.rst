@@ -462,8 +462,8 @@ at one point on the M9 strap under each bump of the chip's 50 um bump array,
 rails alternating. The SRAMs count 3.0 mW for each 256x128 and 2.0 mW for each
 64x256 (25 mW in all), which sign-off adds to run-time copies of their Liberty
 without power groups. The workload run then gives 29.8 mW for the block, and
-the drop is 1.28% on VDD and 1.14% on VSS against a limit of 2% (run
-signoff-2).
+the drop is 1.28% on VDD and 1.05% on VSS against a limit of 2% (run
+signoff-3).
 
 Clock
 =====
@@ -474,7 +474,7 @@ its own leaf buffer within 3 um of the pin. A check after the tree stops the
 flow if an SRAM shares its buffer, sits more than 15 um from it or is clocked
 more than 30 ps from the mean register arrival. The port registers on the west
 and east edges are held within 5% of the period (or 30 ps) of the mean
-arrival by sign-off, and come within 8.8 ps (run signoff-2). The constraints set no clock-path
+arrival by sign-off, and come within 13.5 ps (run signoff-3). The constraints set no clock-path
 slew limit, so the project has no clock slew check of its own.
 
 Hold margin

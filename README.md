@@ -45,7 +45,7 @@ OCV. The ECO level `lre_eco` shares the layout, since the ECO changed no cell.
 | Verdict | | **SIGNOFF PASS** | **SIGNOFF OPEN** (frozen check, `tool:` row) |
 
 The frozen design signs off at the `lre` level with `SIGNOFF PASS`. The ECO
-level passes 28 checks, and its frozen check cannot run, because the ECO
+level passes 29 checks, and its frozen check cannot run, because the ECO
 changes nothing and the command refuses to compare a layout with itself. That
 item stands in signoff/pending with a reason starting `tool:`, the project's
 own comparison (`eco/check_frozen.py`, run by `make eco`) stands in for it, and
