@@ -1,0 +1,108 @@
+# Woodlark-LRE 1.25 GHz speed grade sign-off limits, from the specification's targets.
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.0
+
+[timing]
+max_delay_ns = 0.800
+
+# Clocks by mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.800
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# Ports in func
+# Header and copy budgets keep their share of the period: 410 and 455 ps of 909 ps
+[[timing.port]]
+name = "hdr_*"
+modes = ["func"]
+input_pct = [0.0, 45.1]
+output_pct = [0.0, 50.06]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "copy*"
+modes = ["func"]
+output_pct = [0.0, 50.06]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Ports in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+# SRAM power scales with the clock from 3.0 and 2.0 mW at 1.1 GHz
+macro_mw.fakeram_256x128 = 3.41
+macro_mw.fakeram7_64x256 = 2.28
+
+[[goal]]
+figure = "bench_copy_rate"
+min = 2.0
+
+[[goal]]
+figure = "bench_max_first_copy_latency_max"
+max = 13
+
+[[goal]]
+figure = "first_copy_latency_spread"
+value = "bench_max_first_copy_latency_max - bench_min_first_copy_latency_min"
+max = 0
+
+# The outline of the 1.1 GHz block, so that the grade takes the same place in the slice
+[[goal]]
+figure = "die_area_um2"
+max = 36658
