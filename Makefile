@@ -1,5 +1,27 @@
 # Woodlark-LRE build: synthesis, layout and sign-off
 
+# Levels
+# lre is the frozen 1.1 GHz design and lre_eco its kit-update ECO (eco.mk). lre_1250 is
+# the 1.25 GHz grade of the same RTL, built on the updated kit from synthesis on:
+# make LEVEL=lre_1250 gds.
+LEVEL ?= lre
+KIT_UPDATE = $(CURDIR)/build/eco/kit
+ifeq ($(LEVEL),lre)
+FLOW_CONFIG = flow/config.mk
+LEVEL_SET_RC = $(FLOW_HOME)/platforms/asap7/setRC.tcl
+LEVEL_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+else ifeq ($(LEVEL),lre_1250)
+export LRE_GRADE = 1250
+FLOW_CONFIG = flow/lre_1250.mk
+LEVEL_KIT_FILES = $(addprefix $(KIT_UPDATE)/,dont_use.txt setRC.tcl rcx_patterns.rules)
+LEVEL_SET_RC = $(KIT_UPDATE)/setRC.tcl
+LEVEL_RULES = $(KIT_UPDATE)/rcx_patterns.rules
+LEVEL_DONT_USE = $(shell cat $(KIT_UPDATE)/dont_use.txt)
+LEVEL_FLOW_ARGS = SET_RC_TCL=$(LEVEL_SET_RC) RCX_RULES=$(LEVEL_RULES)
+else
+$(error LEVEL is lre or lre_1250, not $(LEVEL))
+endif
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
@@ -16,7 +38,7 @@ export FLOW_HOME
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DFFHQN* DFFLQN* DHLx* DLLx* \
   SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 
-FLOW_FILES = flow/config.mk $(SDC_FILE)
+FLOW_FILES = $(sort flow/config.mk $(FLOW_CONFIG)) $(SDC_FILE) $(LEVEL_KIT_FILES)
 
 # Slack at SS, utilization and Vt shares of stage $(1) in both modes; $(2) is 1 once the clock tree is built
 define stage_report
@@ -61,7 +83,7 @@ gds: final
 
 # Floorplan and scan targets of the placed design
 check-floorplan: place
-	tclsh scripts/check_floorplan.tcl $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/scan_chains.tsv flow/config.mk
+	tclsh scripts/check_floorplan.tcl $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/scan_chains.tsv $(FLOW_CONFIG)
 
 # The check must fail on a floorplan that breaks every rule it holds
 check-floorplan-case:
@@ -69,7 +91,7 @@ check-floorplan-case:
 
 # Outline, starting utilization, SLVT share and banned cells of the final layout
 check-targets: final
-	tclsh scripts/check_targets.tcl $(LAYOUT_RESULTS)/2_floorplan.def $(LAYOUT_DIR)/final.def flow/config.mk
+	tclsh scripts/check_targets.tcl $(LAYOUT_RESULTS)/2_floorplan.def $(LAYOUT_DIR)/final.def $(FLOW_CONFIG)
 
 # The check must fail on each target, from a floorplan and a final layout that break them
 check-targets-case:
@@ -83,11 +105,11 @@ picture: final
 	  openroad -no_init -exit scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	python3 scripts/png_quantize.py $(LAYOUT_DIR)/final_full.png $(LAYOUT_DIR)/final.png
 
-# Hand-off views of both levels, each written from the level's final database in a session of its own
-VIEWS_DIR = $(CURDIR)/build/lre/views
+# Hand-off views, each written from the level's final database in a session of its own.
+# The frozen block's views come with those of its ECO.
+VIEWS_DIR = $(CURDIR)/build/$(LEVEL)/views
 ECO_VIEWS_DIR = $(ECO_OUT)/views
 VIEW_CORNERS = SS TT FF
-STOCK_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # A written SDC must stand alone, without a path into the sign-off command's installation
 # and without a source command
@@ -116,10 +138,20 @@ define write_views
 	ls $(4)
 endef
 
+ifeq ($(LEVEL),lre)
+VIEW_FOLDERS = $(VIEWS_DIR) $(ECO_VIEWS_DIR)
+
 views: gds $(ECO_OUT)/final.gds
-	$(call write_views,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/final.gds,$(STOCK_RULES),$(VIEWS_DIR))
+	$(call write_views,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/final.gds,$(LEVEL_RULES),$(VIEWS_DIR))
 	$(call write_views,$(ECO_OUT)/final.odb,$(ECO_OUT)/final.gds,$(ECO_KIT)/rcx_patterns.rules,$(ECO_VIEWS_DIR))
 	$(MAKE) --no-print-directory check-views check-views-case check-views-sdc-case
+else
+VIEW_FOLDERS = $(VIEWS_DIR)
+
+views: gds
+	$(call write_views,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/final.gds,$(LEVEL_RULES),$(VIEWS_DIR))
+	$(MAKE) --no-print-directory check-views
+endif
 
 # The guard must find both faults in an SDC that still sources the budget helper
 check-views-sdc-case:
@@ -134,7 +166,7 @@ VIEW_CHECK = LRE_CHECK=$(1) LRE_VIEWS=$(2) LRE_CORNER=$(3) LRE_LIB=$(4) LRE_REPO
 # Each corner of both levels, through a top of one instance
 check-views:
 	status=0; \
-	for views in $(VIEWS_DIR) $(ECO_VIEWS_DIR); do \
+	for views in $(VIEW_FOLDERS); do \
 	  mkdir -p $$views/check; \
 	  for corner in $(VIEW_CORNERS); do \
 	    report=$$views/check/views_$$corner.rpt; \
@@ -162,20 +194,49 @@ power-sources: floorplan
 	  openroad -no_init -exit scripts/power_sources.tcl
 
 early: place
-	signoff run signoff/lre.toml --early $(LAYOUT_DIR)/placed.def
+	signoff run signoff/$(LEVEL).toml --early $(LAYOUT_DIR)/placed.def
 
-# Every level from the netlist to GDS, the ECO included, then the project's own
-# checks and the sign-off command. Each runs even when one before it fails, and any failure
-# fails the target. SIGNOFF_ARGS passes --record or --release to the command.
+# The grade takes the frozen block's slot: same die, every pin in the same place and
+# layer. Macros may move for a reason, so their places are only listed.
+BLOCK_DEF = $(CURDIR)/build/lre/layout/final.def
+GRADE_DEF = $(CURDIR)/build/lre_1250/layout/final.def
+FOOTPRINT_CASE = $(CURDIR)/build/lre_1250/footprint_case
+
+check-footprint:
+	$(MAKE) --no-print-directory LEVEL=lre final
+	$(MAKE) --no-print-directory LEVEL=lre_1250 final
+	tclsh scripts/check_footprint.tcl $(BLOCK_DEF) $(GRADE_DEF)
+
+# The comparison must fail on a copy of the grade with copy0_valid moved 0.144 um along the edge
+check-footprint-case:
+	mkdir -p $(FOOTPRINT_CASE)
+	awk '/^    - copy0_valid /{pin = 1} pin && /FIXED/{$$5 += 144; pin = 0} {print}' \
+	  $(GRADE_DEF) > $(FOOTPRINT_CASE)/moved_pin.def
+	! tclsh scripts/check_footprint.tcl $(BLOCK_DEF) $(FOOTPRINT_CASE)/moved_pin.def > $(FOOTPRINT_CASE)/moved_pin.log
+	cat $(FOOTPRINT_CASE)/moved_pin.log
+	grep -q "^FAIL  1 of .* pins changed" $(FOOTPRINT_CASE)/moved_pin.log
+
+# Every level from the netlist to GDS, the ECO and the grade included, then the
+# project's own checks and the sign-off command on each level. Each runs even when
+# one before it fails, and any failure fails the target. SIGNOFF_ARGS passes --record
+# or --release to the command.
 SIGNOFF_ARGS =
-OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-shift check-reset-x check-eco check-eco-case views
+OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-shift check-reset-x \
+  check-eco check-eco-case views check-release-def
+GRADE_CHECKS = check-placed check-floorplan check-targets check-shift check-reset-x views \
+  check-footprint check-footprint-case
 
 signoff: gds placed-netlist $(ECO_OUT)/final.gds
 	status=0; \
+	$(MAKE) --no-print-directory LEVEL=lre_1250 gds placed-netlist || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	signoff run signoff/lre.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/lre_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(GRADE_CHECKS); do $(MAKE) --no-print-directory LEVEL=lre_1250 $$check || status=1; done; \
+	for level in lre lre_eco lre_1250; do signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; done; \
 	exit $$status
+
+# The frozen block rebuilds to release 1.0's final DEF, byte for byte
+check-release-def: final
+	sha256sum --check runs/release-1.0.def.sha256
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

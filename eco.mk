@@ -1,7 +1,7 @@
 # Kit update and ECO of the routed lre layout
 
 ECO_DIR = $(CURDIR)/build/eco
-ECO_KIT = $(ECO_DIR)/kit
+ECO_KIT = $(KIT_UPDATE)
 ECO_OUT = $(CURDIR)/build/lre_eco
 
 # Fill and decap cells that the ECO puts back, as the flow fills. Rows next to RVT cells
@@ -45,3 +45,5 @@ kit-update: $(ECO_KIT)/dont_use.txt
 
 $(ECO_KIT)/dont_use.txt: eco/kit_update.py
 	python3 eco/kit_update.py $(ECO_KIT)
+
+$(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules: $(ECO_KIT)/dont_use.txt ;

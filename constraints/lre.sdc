@@ -13,11 +13,26 @@ if {$lre_mode ni {flow func shift}} {
   error "LRE_MODE must be flow, func or shift, not $lre_mode"
 }
 
+# Grade
+# LRE_GRADE=1250 selects the 1.25 GHz grade. Its header and copy budgets keep
+# their share of the period (45.1% in, 50.06% out).
+if {![info exists ::env(LRE_GRADE)]} {
+  set func_period 909
+  set header_in_budget 410
+  set east_out_budget 455
+} elseif {$::env(LRE_GRADE) eq "1250"} {
+  set func_period 800
+  set header_in_budget 360.8
+  set east_out_budget 400.48
+} else {
+  error "LRE_GRADE must be 1250 or unset, not $::env(LRE_GRADE)"
+}
+
 # Clocks
 if {$lre_mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 909
+  set core_period $func_period
 }
 set reg_period 10000
 
@@ -63,9 +78,9 @@ if {$lre_mode eq "shift"} {
   set header_out_max 5000
   set copy_out_max 5000
 } else {
-  set header_in_max 410
-  set header_out_max 455
-  set copy_out_max 455
+  set header_in_max $header_in_budget
+  set header_out_max $east_out_budget
+  set copy_out_max $east_out_budget
 }
 set register_max 5000
 
@@ -111,7 +126,7 @@ set_input_delay {*}$reg_edge -min 0 [get_ports {scan_in[16]}]
 # In func scan_out only repeats the last flop of its chain, and it keeps the
 # copy outputs' budget there, which the sign-off configuration states.
 if {$lre_mode eq "func"} {
-  set scan_out_max 455
+  set scan_out_max $east_out_budget
 } else {
   set scan_out_max $scan_max
 }
@@ -142,7 +157,7 @@ if {$lre_mode eq "flow"} {
 # period, and hold is not checked because the synchronizer takes either value.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
-set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay -ignore_clock_latency $func_period -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Register port crossing
@@ -150,9 +165,9 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 # through two-flop synchronizers. Their first stages are bounded by one core
 # period and take no hold check, since a level that changes near the edge is
 # only seen one cycle later or earlier.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks reg_clk] -to [get_pins u_regs.u_request_sync.stage1*/D]
+set_max_delay -ignore_clock_latency $func_period -from [get_clocks reg_clk] -to [get_pins u_regs.u_request_sync.stage1*/D]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_pins u_regs.u_request_sync.stage1*/D]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks core_clk] -to [get_pins u_regs.u_front.u_ack_sync.stage1*/D]
+set_max_delay -ignore_clock_latency $func_period -from [get_clocks core_clk] -to [get_pins u_regs.u_front.u_ack_sync.stage1*/D]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_regs.u_front.u_ack_sync.stage1*/D]
 
 # The held command is copied into core_clk only after the synchronized request
@@ -161,7 +176,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_regs.u_front.u_
 # paths are bounded by one core period and take no hold check.
 set held_command [get_cells {u_regs.u_front.command_write* u_regs.u_front.command_address* u_regs.u_front.command_data*}]
 set core_read_data [get_cells u_regs.read_data*]
-set_max_delay -ignore_clock_latency 909 -from $held_command -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $func_period -from $held_command -to [get_clocks core_clk]
 set_false_path -hold -from $held_command -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 909 -from $core_read_data -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $func_period -from $core_read_data -to [get_clocks reg_clk]
 set_false_path -hold -from $core_read_data -to [get_clocks reg_clk]

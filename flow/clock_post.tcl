@@ -57,6 +57,11 @@ foreach macro [$block getInsts] {
   }
 }
 
+# The grade keeps hold delay off the header registers' nets, which feed the encode trees
+if {[info exists ::env(LRE_HOLD_AFTER_FORK)] && $::env(LRE_HOLD_AFTER_FORK)} {
+  source $::env(LRE_FLOW_DIR)/hold_fork.tcl
+}
+
 repair_timing_helper
 
 # Port buffers

@@ -27,6 +27,17 @@ set aspect $::env(LRE_ASPECT)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set width [expr {$grid * round(sqrt($core_area / $aspect) / $grid)}]
 set height [expr {$grid * round($aspect * $width / $grid)}]
+
+# A grade of the block takes the core that was frozen for it
+if {[info exists ::env(LRE_CORE_SIZE)]} {
+  lassign $::env(LRE_CORE_SIZE) width height
+}
+
+# The floorplan's timing repair runs before the flow reads its list of cells left out.
+# The grade's list holds the kit update's banned cells, so it is read here.
+if {[info exists ::env(LRE_GRADE)]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 set margin $grid
 
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]

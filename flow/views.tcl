@@ -7,8 +7,12 @@ set out $::env(LRE_OUT)
 
 # Libraries of the corner
 # The file names are pinned, since the kit also holds a later SIMPLE_RVT_FF view that
-# the flow does not read.
-foreach vt {LVT RVT} {
+# the flow does not read. The grade also uses SLVT cells.
+set vts {LVT RVT}
+if {[info exists ::env(LRE_GRADE)]} {
+  lappend vts SLVT
+}
+foreach vt $vts {
   foreach group {AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz
                  OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib
                  SIMPLE_${vt}_${corner}_nldm_211120.lib.gz} {

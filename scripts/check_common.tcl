@@ -18,11 +18,15 @@ proc read_file {name} {
   return $text
 }
 
-# The flow's exported settings as a dictionary
+# The flow's exported settings as a dictionary, with those of an included file first
 proc read_settings {config_file} {
   set settings [dict create]
   foreach line [split [read_file $config_file] \n] {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    if {[regexp {^include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$} $line -> name]} {
+      set settings [dict merge $settings [read_settings [file join [file dirname $config_file] $name]]]
+    } elseif {[regexp {^include\s} $line]} {
+      error "$config_file: include that the checks cannot follow: $line"
+    } elseif {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
       dict set settings $name $value
     }
   }

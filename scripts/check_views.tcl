@@ -65,13 +65,17 @@ proc measure {inputs outputs} {
 
 # Block: routed netlist, the corner's libraries and SPEF, the functional SDC view
 if {$::env(LRE_CHECK) eq "block"} {
+  set vts {LVT RVT}
+  if {[info exists ::env(LRE_GRADE)]} {
+    lappend vts SLVT
+  }
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {L R} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach vt $vts {
+    read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
   }
   read_lef $platform/lef/fakeram_256x128.lef
   read_lef $platform/lef/fakeram7_64x256.lef
-  foreach vt {LVT RVT} {
+  foreach vt $vts {
     foreach group {AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz
                    OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib
                    SIMPLE_${vt}_${corner}_nldm_211120.lib.gz} {

@@ -15,7 +15,7 @@ if {[info exists ::env(LRE_TREE)] && $::env(LRE_TREE)} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(LRE_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source $::env(LRE_SET_RC)
 estimate_parasitics -placement
 
 # Timing
