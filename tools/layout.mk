@@ -4,14 +4,14 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
 # The name that the project's own make files use for the router
 ROUTER = $(LAYPNR)
-LAYOUT_DIR = $(CURDIR)/build/lre/layout
+LAYOUT_DIR = $(CURDIR)/build/$(LEVEL)/layout
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/lre/base
 LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(LAYOUT_DIR) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
-  SDC_FILE=$(CURDIR)/$(SDC_FILE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  SDC_FILE=$(CURDIR)/$(SDC_FILE) DONT_USE_CELLS='$(DONT_USE_CELLS) $(LEVEL_DONT_USE)' $(LEVEL_FLOW_ARGS)
 
 # Runs ORFS steps $(2) as stage $(1) when the content of the files $(3) or the command differs from the last run's,
 # then writes the stage's database as DEF $(4)
@@ -38,7 +38,7 @@ layout-inputs: $(SYNTH_NETLIST)
 	@cmp -s $(SDC_FILE) $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp $(SDC_FILE) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # Report of a stage's database at SS: slack, utilization, Vt shares
-LAYOUT_REPORT = LRE_SDC=$(CURDIR)/$(SDC_FILE) LRE_DB=$(1) $(LAYPNR) -threads $(NUM_CORES) -exit scripts/layout_report.tcl
+LAYOUT_REPORT = LRE_SDC=$(CURDIR)/$(SDC_FILE) LRE_DB=$(1) LRE_SET_RC=$(LEVEL_SET_RC) $(LAYPNR) -threads $(NUM_CORES) -exit scripts/layout_report.tcl
 
 # One hand-off view $(1) at corner $(2) in mode $(3), from database $(4) with extraction rules $(5), into folder $(6)
 LAYOUT_VIEW = LRE_VIEW=$(1) LRE_CORNER=$(2) LRE_VIEW_MODE=$(3) LRE_DB=$(4) LRE_RULES=$(5) LRE_OUT=$(6) \

@@ -2,7 +2,7 @@
 
 POPPY ?= poppy
 SIM_THREADS ?= 4
-SIM_DIR = build/lre/sim
+SIM_DIR = build/$(LEVEL)/sim
 
 # Kit cell models
 # Only the RVT models ship with the platform. The LVT and SLVT cells have the same

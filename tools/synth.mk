@@ -6,8 +6,8 @@ SYNTH_THREADS ?= 4
 EQ_THREADS ?= 4
 EQ_BUDGET_S ?= 3000
 
-SYNTH_DIR ?= build/lre/synth
-EQ_DIR ?= build/lre/eq
+SYNTH_DIR ?= build/$(LEVEL)/synth
+EQ_DIR ?= build/$(LEVEL)/eq
 SYNTH_NETLIST = $(SYNTH_DIR)/lre.v
 SDC_FILE = constraints/lre.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -31,9 +31,10 @@ eq_liberty = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl design.json
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl design.json $(LEVEL_KIT_FILES)
 	mkdir -p $(SYNTH_DIR)
 	LRE_MODE=flow FLOW_HOME=$(FLOW_HOME) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	LRE_KIT_DONT_USE=$(KIT_UPDATE)/dont_use.txt \
 	PUSH_DEPTH=$(PUSH_DEPTH) SDC_FILE=$(SDC_FILE) RTL_FILES="$(RTL_FILES)" \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log

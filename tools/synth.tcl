@@ -8,8 +8,13 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # Libraries at SS
 # Logic maps to LVT and RVT, flops to LVT only. The standard cells come first,
-# since the first library sets the units (ps, fF).
-foreach vt {LVT RVT} {
+# since the first library sets the units (ps, fF). The 1.25 GHz grade maps logic
+# to SLVT too, on the updated kit.
+set logic_vts {LVT RVT}
+if {[info exists ::env(LRE_GRADE)]} {
+  lappend logic_vts SLVT
+}
+foreach vt $logic_vts {
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
@@ -25,6 +30,15 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 # themselves. Latches are barred too. The weak xp cells are barred as in the
 # platform.
 set_dont_use {*DFFHQx4* *DFFLQx4* *DFFASRHQN* *SDFH* *SDFL* *DHLx* *DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Cells that the kit update bans, listed by its script
+if {[info exists ::env(LRE_GRADE)]} {
+  set channel [open $::env(LRE_KIT_DONT_USE)]
+  set banned [split [string trim [read $channel]]]
+  close $channel
+  set_dont_use $banned
+  puts "Kit update: [llength $banned] banned cells"
+}
 
 # Registers as written
 # Registers that are constant or equal from reset on are kept, and none holds
