@@ -62,14 +62,15 @@ place: floorplan
 	$(call stage_report,3_place,0)
 
 cts: place
-	$(call layout_stage,4_cts,do-cts,$(LAYOUT_RESULTS)/3_place.odb $(FLOW_FILES) flow/clock_pre.tcl flow/clock_post.tcl)
+	$(call layout_stage,4_cts,do-cts,$(LAYOUT_RESULTS)/3_place.odb $(FLOW_FILES) flow/clock_pre.tcl flow/clock_post.tcl \
+	  flow/hold_fork.tcl)
 	$(call stage_report,4_cts,1)
 
 route: cts
 	$(call layout_stage,5_route,do-route,$(LAYOUT_RESULTS)/4_cts.odb $(FLOW_FILES))
 
 final: route
-	$(call layout_stage,6_final,do-finish,$(LAYOUT_RESULTS)/5_route.odb $(FLOW_FILES) flow/final_pre.tcl)
+	$(call layout_stage,6_final,do-finish,$(LAYOUT_RESULTS)/5_route.odb $(FLOW_FILES) flow/final_pre.tcl flow/final_hold.tcl)
 	cp -p $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_DIR)/final.odb
 	cp -p $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
 

@@ -2,16 +2,20 @@
 # Each header register drives its SRAM data bit and the next scan flop on short
 # paths, and the SEC-DED encode tree on some of the longest. Hold repair pads the
 # register's own net, which delays the tree as well, so the short loads get a
-# buffer of their own here and the register's nets, through the buffers that
-# repair has put on them, are kept from later repair. Hold delay for the short
-# loads then goes behind their buffer, after the fork.
+# buffer of their own here and the register's nets, through the buffers and
+# inverters that repair has put on them, are kept from later repair. Hold delay
+# for the short loads then goes behind their buffer, after the fork.
 
-# The register's output net and the nets behind buffers on it
+# The register's output net and the nets behind buffers and inverters on it
+proc is_repeater {cell} {
+  return [regexp {^(BUF|INV)} [get_property $cell ref_name]]
+}
+
 proc stem_nets {net} {
   set nets [list $net]
   foreach load [get_pins -of_objects $net -filter "direction==input"] {
     set cell [get_cells -of_objects $load]
-    if {[string match BUF* [get_property $cell ref_name]]} {
+    if {[is_repeater $cell]} {
       lappend nets {*}[stem_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]]
     }
   }
@@ -35,7 +39,7 @@ foreach flop [get_cells u_ingress.header*] {
         lappend short $load
       } else {
         incr other
-        if {[string match BUF* $master]} {
+        if {[is_repeater $cell]} {
           set_dont_touch $cell
         }
       }
