@@ -1,7 +1,7 @@
 #!/bin/bash
 # Landing checks: function and lock, the testbench at push depths 3 to 5 with the pair
 # rule, the flow through placement with its gate, equivalence of the placed netlist,
-# early sign-off and the floorplan targets.
+# early sign-off and the floorplan targets, then the 1.25 GHz grade through placement.
 set -u
 cd "$(dirname "$0")/.."
 passed=0
@@ -47,6 +47,12 @@ step scan-shift make check-shift
 step scan-shift-case make check-shift-case
 step reset-x make check-reset-x
 step reset-x-case make check-reset-x-case
+
+# 1.25 GHz grade
+step grade-place make LEVEL=lre_1250 place
+step grade-placed-gate make LEVEL=lre_1250 check-placed
+step grade-early signoff run signoff/lre_1250.toml --early build/lre_1250/layout/placed.def --out build/ci/grade_early
+step grade-floorplan make LEVEL=lre_1250 check-floorplan
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
