@@ -7,7 +7,9 @@ kind of fault across the whole design: ordinary operation; limits, errors and
 mode changes; budgets. A second reading of the plan against the requirements
 added three more cases (R11 to R13). The changes that followed (two input
 registers, the walker's credit, the pair rules, the crossing's wait after a
-core reset) were reviewed again in the same way, which gave R14 to R23. Each row gives the failing case as it was
+core reset) were reviewed again in the same way, which gave R14 to R23. The
+plan of the 1.25 GHz speed grade was reviewed in the same way and gave SG1 to
+SG3. Each row gives the failing case as it was
 shown, its severity, what changed, and the test or run that covers it. Bench
 runs are named by their plusargs.
 
@@ -177,3 +179,42 @@ runs are named by their plusargs.
      - open outcome
      - Defined in the register table.
      - ``test=registers``
+   * - SG1
+     - The grade's plan let it spend the two spare cycles of the latency
+       limit, but the locked testbench requires exactly 11 edges with the
+       table reads at edges 1, 4 and 7. A register stage added ahead of the
+       next-header register makes the idle latency 12, and every idle run
+       fails with "first copy after 12 edges". The testbench cannot change.
+     - blocks sign-off
+     - The latency stays exactly 11 edges with the reads at edges 1, 4 and 7,
+       and the grade is closed by implementation.
+     - the bench and gate-level runs of ``lre_1250`` (sign-off ``bench`` and
+       ``gatesim`` on ``signoff/lre_1250.toml``)
+   * - SG2
+     - A parameter set only in synthesis is not seen by sign-off, which
+       elaborates the RTL with its defaults. The bench, coverage and mutants
+       then test the 1.1 GHz RTL, and the ``rtl`` check compares the changed
+       netlist with it and fails.
+     - blocks sign-off
+     - A restructure inside a stage goes behind a define that only the grade's
+       design file sets. Every check reads the same variant, and ``lre``
+       rebuilds unchanged.
+     - the ``equiv`` and ``rtl`` checks of ``lre_1250``, and
+       ``make check-release-def`` (the final DEF of ``lre`` byte for byte that
+       of release 1.0)
+   * - SG3
+     - Two setup gains spend the same hold margin at the header SRAMs' data
+       pins. One removes the hold buffers on the stem of the worst path, from
+       the header register to the header SRAM write data, where the check bits
+       pass through the SEC-DED encode tree and the data bits go straight to
+       the SRAM. The other closes the 33 ps clock gap between the ingress's
+       clock-gated launch registers and the header SRAMs' capture clocks.
+       Without the buffers and with 19 ps (FF) less clock gap, those pins fall
+       to about -8 ps at FF. Repair then puts buffers back on the stem and the
+       setup gain is lost.
+     - costs layout iterations
+     - Hold delay for SRAM write data is placed after the fork, on the
+       data-bit branches, and never on the tree's stem. FF hold at those pins
+       is budgeted before any clock is moved.
+     - hold and setup at the header SRAM pins in the grade's run records in
+       runs/

@@ -9,7 +9,9 @@ the interface description, and the block's own plan is in the specification.
 Two levels are handed off: ``lre`` is the frozen block and ``lre_eco`` the same
 layout re-closed on the late kit update. Figures below come from the whole
 sign-off run signoff-3 of both levels, from a clean checkout. The two levels
-share one layout, since the ECO changed no cell (its record is eco-2).
+share one layout, since the ECO changed no cell (its record is eco-2). The
+speed grade ``lre_1250`` has a layout of its own and is described in the last
+section.
 
 Views
 =====
@@ -129,10 +131,9 @@ The budgets count from the mean clock arrival at the block's registers. Every
 port is driven and loaded as by a BUFx2 with 4 fF, and the minimum input and
 output delays are 0.
 
-The chip times the eight engines flat, and on this kit flat timing has read
-hold inside a block 4 to 6 ps worse than the block alone. The block therefore
-keeps at least 10 ps of hold at every endpoint at FF (specification, Clock,
-Hold margin). At its ports, with the minimum delays of 0, it keeps:
+The chip times the eight engines flat and, as margin for that, requires at
+least 10 ps of hold at every endpoint of the block at FF (specification, Clock,
+Hold margin). At its ports, with the minimum delays of 0, the block keeps:
 
 =========  =================  ===================  ===================
 Ports      lre (signoff-3)    lre_eco (signoff-3)  Worst endpoint
@@ -174,3 +175,37 @@ core reset ends, the engine waits 64 core_clk cycles (58 ns) before it looks
 at the register request, so that a request served just before the reset is not
 served twice. ``hdr_ready`` is low and no ``reg_ack`` is raised while the logic
 behind the port is in reset.
+
+Speed grade lre_1250
+====================
+
+``lre_1250`` is the same engine with core_clk at 800 ps (1.25 GHz), laid out on
+the updated kit from synthesis on (specification, Speed grade 1.25 GHz). The
+cell keeps the name ``lre``. Its die is that of ``lre`` (174.96 x 209.52 um),
+and every pin is at the same place and on the same layer, so its LEF footprint
+is a drop-in for that of ``lre``. The placement rule for the bump array
+applies unchanged, and the IR limit stays 2% on each rail.
+
+``make LEVEL=lre_1250 views`` writes its views under
+``build/lre_1250/views/`` from the grade's final database and checks the timing
+views as for the other levels.
+
+=====================  ============  =========================================
+Interface              Budget        Reference
+=====================  ============  =========================================
+header input           360.8 ps      input delay, from core_clk at the block
+copy outputs           400.48 ps     output delay, from core_clk at the block
+register port          5 ns          both ways, from reg_clk
+=====================  ============  =========================================
+
+The header budgets keep their share of the period (45.1% in, 50.06% out), and
+they count from the mean clock arrival at the block's registers as for ``lre``.
+The hold requirement of 10 ps at every endpoint at FF is the same.
+
+reg_clk stays at 10 ns. Each reset must be held low for at least 50 ns with
+both clocks running, which at 800 ps is 63 core_clk cycles and 5 reg_clk
+cycles. After a core reset ends, the engine waits 64 core_clk cycles, which now
+take 51.2 ns.
+
+The SRAMs' power scales with the clock, so the grade counts 3.41 mW for each
+256x128 and 2.28 mW for each 64x256, 28.43 mW for the nine SRAMs.

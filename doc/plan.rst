@@ -480,10 +480,9 @@ slew limit, so the project has no clock slew check of its own.
 Hold margin
 -----------
 
-The chip places eight engines and times them flat, and on this kit flat timing
-has read hold inside a block 4 to 6 ps worse than the block alone. Sign-off
-hold at FF must therefore be at least +10 ps at every endpoint of the block,
-which leaves 4 ps after the worst of that.
+The chip places eight engines and times them flat. As margin for that, chip
+integration requires sign-off hold at FF of at least +10 ps at every endpoint
+of the block.
 
 Hold repair works on the flow's own parasitics (placement estimates after the
 tree, global-route estimates after global routing), and the extracted layout
@@ -520,3 +519,132 @@ picoseconds on most figures (the FF view read as SS misses 14 of 16). An
 input whose first register sits at the pin can show nearly the same setup at
 every corner, because its data and clock paths scale together, so the check
 compares several ports.
+
+Speed grade 1.25 GHz
+====================
+
+The chip can take a faster engine in the same slot, so the block is also built
+as a speed grade with core_clk at 800 ps (1.25 GHz). This level, ``lre_1250``,
+is the frozen RTL at ``PUSH_DEPTH`` = 5 in the outline of ``lre`` (die
+174.96 x 209.52 um, 36,658 um2). Every pin is at the same place and on the same
+layer, and the macros keep their places, so the grade's LEF footprint is a
+drop-in for that of ``lre``.
+
+The grade is built on the updated kit from synthesis on, and no ECO level
+follows it. The kit update bans the x1 SLVT scan flops and every SLVT XOR2 and
+XNOR2 cell, and raises the wire capacitance per unit length by 10% on M2 to M5.
+The flow's layer RC and the extraction at every sign-off corner use the raised
+capacitance.
+
+The grade has its own sign-off configuration (``signoff/lre_1250.toml``) and
+design file (``designs/lre_1250.json``), and every target is built with
+``make LEVEL=lre_1250``. The constraints are those of ``lre``, and
+``LRE_GRADE=1250`` selects the 800 ps period and the budgets below. The
+testbench is unchanged and runs at ``+period_ns=0.8``. Should the grade need a
+restructure inside a pipeline stage, it goes behind a define that only the
+grade's design file sets. Every check then reads the same variant, and ``lre``
+rebuilds unchanged.
+
+Budgets
+-------
+
+=========================  ===========  ===========
+Constraint                 lre          lre_1250
+=========================  ===========  ===========
+core_clk period            909 ps       800 ps
+header inputs              410 ps       360.8 ps
+header and copy outputs    455 ps       400.48 ps
+``scan_out`` in func       455 ps       400.48 ps
+register port, both ways   5 ns         5 ns
+crossings                  909 ps       800 ps
+setup uncertainty          30 ps        30 ps
+hold uncertainty           10 ps        10 ps
+scan shift, both clocks    10 ns        10 ns
+=========================  ===========  ===========
+
+The header budgets keep their share of the period, 45.1% in and 50.06% out.
+The crossings are the reset ports, the first stages of the request and
+acknowledge synchronizers, the held command and the read data, and each is
+bounded by one core period.
+
+Resets and register port
+------------------------
+
+Each reset must still be held low for at least 50 ns with both clocks running,
+which at 800 ps is 63 core_clk cycles (62.5 rounded up) and 5 reg_clk cycles.
+The core still waits 64 core_clk cycles after its reset ends before it looks at
+the request level, and at 800 ps that wait lasts 51.2 ns instead of 58 ns.
+
+The wait must still cover the worst case given in Register crossing above. Only
+its core_clk part, the two request synchronizer stages, scales with the period.
+That part falls from 1.8 to 1.6 ns, so the worst case stays at about 73 ns from
+the start of the reset. A reset of the minimum length plus the wait now gives
+about 101 ns (50 + 51.2 ns) instead of 108 ns, which still covers the worst case
+with about 28 ns to spare.
+
+reg_clk stays at 10 ns, which is 12.5 core_clk cycles at 800 ps (11 at 909 ps).
+Register transfers, at least 40 ns apart, are then 50 core_clk cycles apart,
+and a header still meets at most one table-access hole.
+
+Power, cells and hold margin
+----------------------------
+
+The SRAMs' power scales with the clock. Sign-off counts 3.41 mW for each
+256x128 and 2.28 mW for each 64x256, which are the figures at 1.1 GHz times
+909/800, rounded up. The nine SRAMs then take 28.43 mW instead of 25 mW. The IR
+limit stays 2% on each rail, with the bump alignment and the feed points of
+``lre``, since the outline is the same.
+
+SLVT cells may make up at most 32% of the instances, and no cell that the kit
+update bans may appear at all. The project's own target check counts both on
+the final layout. Hold at FF must be at least +10 ps at every endpoint, as
+for ``lre`` (see Hold margin above).
+
+Latency and rate
+----------------
+
+With the engine idle, the first copy leaves exactly 11 edges after its header
+is accepted, with the table reads at edges 1, 4 and 7, and 12 edges when a
+register table access takes one of those edges. The engine still sends two
+copies per cycle as given in Rate.
+
+The two spare cycles of the 13-cycle limit are not available at this grade.
+The testbench is locked and checks exactly these edges. A register stage ahead
+of the next-header register, for example, would make the idle latency 12 edges
+and fail every idle run (Design review, SG1). The grade must therefore close at
+800 ps through implementation alone, with the pipeline stages of ``lre``.
+
+Closure
+-------
+
+At 909 ps the five worst paths of ``lre`` were SEC-DED trees, 81 to 91 ps
+inside the period, so at 800 ps they looked about 30 ps short. The first
+layout of the grade (run grade-1) met setup without any change for them:
+with SLVT open to every cell but the banned ones, synthesis and repair took it
+for about 8% of the cells (inverters, AO and OR gates, buffers) and setup came
+to +67 ps at SS. The XOR2 and XNOR2 cells of the trees stayed LVT and RVT,
+since repair stops near its 50 ps setup margin.
+
+The levers that the 1.1 GHz reports showed were judged on that layout.
+
+* Hold buffers on the trees' stems. The two on the worst path served the next
+  scan flop and an XNOR2 into an SRAM check bit. We keep them off the stem: the
+  clock tree step gives each header register's short loads (its SRAM data bit
+  and the next scan flop) a buffer of their own and keeps the register's nets,
+  through repair's buffers and inverters, from later repair, so hold delay goes
+  after the fork (SG3). No hold buffer is left on a header register's stem.
+* The launch clocks behind the ingress clock gates, about 35 ps after the
+  header SRAMs' clock at SS. They were left as they are, because setup is met
+  and the gap is what gives the SRAM data pins their hold (21.5 ps at FF).
+* RVT cells in the trees. Repair leaves them where setup is met, and the SLVT
+  share stays far under its 32%.
+
+Hold at FF was the last target. The worst endpoints are header inputs into
+the ingress registers behind their clock gates, which the flow's estimate
+read 12 to 16 ps better than the extracted layout, so a larger repair margin
+did not reach them (run grade-hold, margin 25 ps, +9.3 ps). The grade's flow
+therefore ends with a hold repair on extracted wires, with the constraints read
+again on the extracted tree, to 13 ps at FF, which leaves 3 ps for the
+difference between that step's timing and sign-off's (2.0 ps seen). It adds a
+few hold buffers and routes only their nets again. The layout then gives
++63.0 ps of setup at SS and +12.8 ps of hold at FF (run grade-hold).

@@ -32,7 +32,17 @@ Run                         Stage reached                WNS           TNS  Hold
                             release, PASS
 ``release-1.0`` (lre_eco)   ECO GDS, OPEN; release FAIL  +78.3         0    +11.9 (FF)    \-        0      19,400 (55%)
                             (frozen)
+``grade-1`` (lre_1250)      GDS, whole sign-off, FAIL    +67.0         0    +9.9 (FF)     \-        0      \-
+                            (record)
+``grade-hold``, margin 25   GDS, sign-off slack run      +55.7         0    +9.3 (FF)     116       \-     19,525 (56%)
+``grade-hold``, fork        GDS, sign-off slack run      +57.9         0    +11.1 (FF)    125       \-     19,552 (56%)
+``grade-hold``, final       GDS, sign-off slack run      +63.0         0    +12.8 (FF)    137       \-     19,464 (56%)
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
+
+The ``grade`` runs build ``lre_1250``, the 1.25 GHz grade, at 800 ps on the
+updated kit, so their slack is against 800 ps and the kit's raised wire
+capacitance. ``grade-1`` failed only the record check, which had no row for
+the new level. The three ``grade-hold`` layouts are described in one record.
 
 The synthesis runs that chose ``PUSH_DEPTH`` are in
 ``synthesis-push-depth.rst``. ``signoff-1`` and ``signoff-2`` ran on the
