@@ -198,7 +198,8 @@ runs are named by their plusargs.
      - blocks sign-off
      - A restructure inside a stage goes behind a define that only the grade's
        design file sets. Every check reads the same variant, and ``lre``
-       rebuilds unchanged.
+       rebuilds unchanged. None was needed, since the grade closed on the
+       frozen RTL (runs grade-1 and grade-hold).
      - the ``equiv`` and ``rtl`` checks of ``lre_1250``, and
        ``make check-release-def`` (the final DEF of ``lre`` byte for byte that
        of release 1.0)
@@ -216,5 +217,6 @@ runs are named by their plusargs.
      - Hold delay for SRAM write data is placed after the fork, on the
        data-bit branches, and never on the tree's stem. FF hold at those pins
        is budgeted before any clock is moved.
-     - hold and setup at the header SRAM pins in the grade's run records in
-       runs/
+     - run grade-hold: no hold buffer on a header register's stem, and
+       +63.0 ps of setup at SS and +21.5 ps of hold at FF at the header SRAM
+       data pins (``scripts/header_stems.tcl`` and sign-off's endpoint table)

@@ -209,3 +209,46 @@ take 51.2 ns.
 
 The SRAMs' power scales with the clock, so the grade counts 3.41 mW for each
 256x128 and 2.28 mW for each 64x256, 28.43 mW for the nine SRAMs.
+
+The figures below come from the whole sign-off run signoff-4 of the grade,
+from a clean checkout. Its layout uses SLVT cells, which ``lre`` does not, and
+its extraction carries the kit update's capacitance.
+
+=========================================  ====================  ====================
+Figure                                     lre (signoff-3)       lre_1250 (signoff-4)
+=========================================  ====================  ====================
+Power on the workload, TT                  29.83 mW              33.95 mW
+of which the nine SRAMs                    25.06 mW              28.49 mW
+Static IR drop, VDD                        1.28%                 1.51%
+Static IR drop, VSS                        1.05%                 1.16%
+Share of the 2% left for the chip          about 0.7%            about 0.5%
+Hold at FF, inputs (worst)                 +10.7 ps              +12.8 ps
+Hold at FF, functional outputs (worst)     +43.5 ps              +42.4 ps
+Setup at SS, header inputs                 +104.0 ps             +68.5 ps
+Setup at SS, functional outputs            +174.9 ps             +124.5 ps
+SLVT share of the standard cells           0%                    8.5% (3,670)
+Logic cells, routed                        42,764                43,223
+=========================================  ====================  ====================
+
+The worst input for hold is ``hdr_window[19]`` into the ingress spare
+register, and the worst output is ``copy0_header[256]``. The setup figures are
+against the grade's own budgets (360.8 ps in, 400.48 ps out). The power is
+higher mainly because the SRAMs count at 800 ps, and the drop grows with it, so
+the chip keeps about 0.5% of the supply for its own grid, bumps and package
+where an engine of this grade sits.
+
+Insertion delay, from the clock pin to the registers, midway between early and
+late with the 5% OCV:
+
+======  ===========================  ===========================
+Corner  core_clk (7,564 flops)       reg_clk (87 flops)
+======  ===========================  ===========================
+SS      265.0 ps (258.0 to 272.8)    154.9 ps (152.5 to 160.0)
+TT      193.7 ps (185.6 to 201.1)    109.8 ps (107.7 to 114.3)
+FF      153.6 ps (144.1 to 161.8)    84.5 ps (82.2 to 88.7)
+======  ===========================  ===========================
+
+The core_clk means are 1.5 to 2.4 ps later than those of ``lre``, and the
+reg_clk means 4.1 to 9.5 ps later, since the register tree was built anew on
+the updated kit. A chip that takes this grade closes its timing with the
+grade's own views.

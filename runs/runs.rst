@@ -37,9 +37,15 @@ Run                         Stage reached                WNS           TNS  Hold
 ``grade-hold``, margin 25   GDS, sign-off slack run      +55.7         0    +9.3 (FF)     116       \-     19,525 (56%)
 ``grade-hold``, fork        GDS, sign-off slack run      +57.9         0    +11.1 (FF)    125       \-     19,552 (56%)
 ``grade-hold``, final       GDS, sign-off slack run      +63.0         0    +12.8 (FF)    137       \-     19,464 (56%)
+``signoff-4`` (lre)         GDS, whole sign-off, PASS    +81.1         0    +10.7 (FF)    56        0      19,400 (55%)
+``signoff-4`` (lre_eco)     ECO GDS, whole sign-off,     +78.3         0    +11.9 (FF)    \-        0      19,400 (55%)
+                            OPEN (frozen)
+``signoff-4`` (lre_1250)    GDS, whole sign-off, PASS    +63.0         0    +12.8 (FF)    137       0      19,464 (56%)
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
 
-The ``grade`` runs build ``lre_1250``, the 1.25 GHz grade, at 800 ps on the
+``signoff-4`` rebuilt all three levels from a clean checkout of commit
+a09b217, with ``lre`` and ``lre_eco`` equal to release 1.0. The ``grade`` runs
+build ``lre_1250``, the 1.25 GHz grade, at 800 ps on the
 updated kit, so their slack is against 800 ps and the kit's raised wire
 capacitance. ``grade-1`` failed only the record check, which had no row for
 the new level. The three ``grade-hold`` layouts are described in one record.
