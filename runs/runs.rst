@@ -41,10 +41,13 @@ Run                         Stage reached                WNS           TNS  Hold
 ``signoff-4`` (lre_eco)     ECO GDS, whole sign-off,     +78.3         0    +11.9 (FF)    \-        0      19,400 (55%)
                             OPEN (frozen)
 ``signoff-4`` (lre_1250)    GDS, whole sign-off, PASS    +63.0         0    +12.8 (FF)    137       0      19,464 (56%)
+``release-1.1`` (lre_1250)  GDS, whole sign-off and      +63.0         0    +12.8 (FF)    137       0      19,464 (56%)
+                            release, PASS
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
 
 ``signoff-4`` rebuilt all three levels from a clean checkout of commit
-a09b217, with ``lre`` and ``lre_eco`` equal to release 1.0. The ``grade`` runs
+a09b217, with ``lre`` and ``lre_eco`` equal to release 1.0, and
+``release-1.1`` ran ``--release`` on the grade after it. The ``grade`` runs
 build ``lre_1250``, the 1.25 GHz grade, at 800 ps on the
 updated kit, so their slack is against 800 ps and the kit's raised wire
 capacitance. ``grade-1`` failed only the record check, which had no row for

@@ -8,48 +8,82 @@ labels, TTL, optional local copy with the P2MP label popped) to egress queuing.
 The block is hardened once on ASAP7 at 1.1 GHz, with nine SRAMs under SEC-DED,
 and placed eight times in the chip.
 
-<img src="runs/signoff-3.png" alt="Routed layout of lre" width="300">
+<img src="runs/signoff-3.png" alt="Routed layout of lre" width="300"> <img src="runs/signoff-4-lre_1250.png" alt="Routed layout of lre_1250" width="300">
+
+The 1.25 GHz speed grade `lre_1250` (right) is the same RTL in the same
+outline, with every pin in the same place, laid out at 800 ps on the updated
+kit, so the chip can put a faster engine in the same slot.
 
 ## Targets and results
 
-Figures come from the release run `release-1.0` (runs/release-1.0.rst), which
-rebuilt both levels from a clean checkout of commit 04b2483 and gave the same
-layout and the same figures as the run before it, `signoff-3`
-(runs/signoff-3.rst, whose record has the report lines), unless the row names
-another run. Slack is at the slow corner (SS, 0.63 V, 100 C) in
-functional mode, hold at the worst corner, with extracted parasitics and 5%
-OCV. The ECO level `lre_eco` shares the layout, since the ECO changed no cell.
+Figures for `lre` and `lre_eco` come from the release run `release-1.0`
+(runs/release-1.0.rst), which rebuilt both levels from a clean checkout of
+commit 04b2483 and gave the same layout and figures as `signoff-3`
+(runs/signoff-3.rst). The run `signoff-4` (runs/signoff-4.rst) rebuilt all
+three levels from a clean checkout of commit a09b217, with the final DEF of
+`lre` byte for byte release 1.0's, and gives the figures of `lre_1250`. A row
+names another run where it has one. Slack is at the slow corner (SS, 0.63 V,
+100 C) in functional mode, hold at the worst corner, with extracted
+parasitics and 5% OCV. The ECO level `lre_eco` shares the layout of `lre`,
+since the ECO changed no cell. `lre_1250` is timed against its own limits at
+800 ps, and its extraction carries the kit update's capacitance.
 
-| Target | Limit | `lre` | `lre_eco` |
-|---|---|---|---|
-| Core clock | 909 ps, 30 ps setup and 10 ps hold uncertainty | setup +81.1 ps, hold +10.7 ps (FF) | setup +78.3 ps, hold +11.9 ps (FF) |
-| Hold margin for flat chip timing | at least +10 ps at every endpoint at FF | +10.7 ps | +11.9 ps |
-| Scan shift | 10 ns both clocks | setup +680.9 ps | setup +674.1 ps |
-| Header input delay (west) | 410 ps | met, +104.0 ps at the inputs | met |
-| Copy output delay (east) | 455 ps | met, +174.9 ps at the functional outputs | met |
-| Register port | 5 ns both ways | met | met |
-| First-copy latency, idle engine | at most 13 cycles, same for every push depth and bud flag | 11 cycles (min 11, max 11, spread 0) | 11 |
-| First-copy latency with a register table access | 12 edges (specification), at most 13 | 12 (`test=access_latency`) | 12 |
-| Copy rate, groups of four or more copies | 2 copies per cycle | 2.000 | 2.000 |
-| SLVT share | at most 32% of instances | 0% | 0% |
-| Static IR drop | at most 2% per rail | VDD 1.28%, VSS 1.05% | VDD 1.28%, VSS 1.05% |
-| Outline (goal at RTL freeze) | die area at most 36,658 um2 | 36,658 um2 | 36,658 um2 |
-| Starting utilization | 52% | 51.7% at the floorplan, 55.4% final | same |
-| Banned cells of the kit update | under 10% (frozen), none left (ECO) | 0 | 0 |
-| ECO changes | no macro or pin moved, at most 25% of cells changed | | 0 cells changed (run eco-2) |
-| Port register skew | 5% of the period or 30 ps | 13.5 ps | 13.5 ps |
-| Router markers, DRC, LVS | none | 0, 0 beyond stock, pass | 0, 0 beyond stock, pass |
-| Size | about 50,000 instances (limit 100,000) | 29,364 synthesized, 42,764 placed | same |
-| Coverage | 90% of lines and branches | 100% lines, 99.0% branches | same |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | same |
-| Verdict | | **SIGNOFF PASS** | **SIGNOFF OPEN** (frozen check, `tool:` row) |
+| Target | Limit | `lre` | `lre_eco` | `lre_1250` |
+|---|---|---|---|---|
+| Core clock | 909 ps (800 ps for `lre_1250`), 30 ps setup and 10 ps hold uncertainty | setup +81.1 ps, hold +10.7 ps (FF) | setup +78.3 ps, hold +11.9 ps (FF) | setup +63.0 ps, hold +12.8 ps (FF) |
+| Hold margin for flat chip timing | at least +10 ps at every endpoint at FF | +10.7 ps | +11.9 ps | +12.8 ps |
+| Scan shift | 10 ns both clocks | setup +680.9 ps | setup +674.1 ps | setup +574.5 ps |
+| Header input delay (west) | 410 ps (360.8 ps) | met, +104.0 ps at the inputs | met | met, +68.5 ps at the inputs |
+| Copy output delay (east) | 455 ps (400.48 ps) | met, +174.9 ps at the functional outputs | met | met, +124.5 ps at the functional outputs |
+| Register port | 5 ns both ways | met | met | met |
+| First-copy latency, idle engine | at most 13 cycles, same for every push depth and bud flag; exactly 11 edges for `lre_1250` | 11 cycles (min 11, max 11, spread 0) | 11 | 11 (spread 0) |
+| First-copy latency with a register table access | 12 edges (specification), at most 13 | 12 (`test=access_latency`) | 12 | 12 |
+| Copy rate, groups of four or more copies | 2 copies per cycle | 2.000 | 2.000 | 2.000 |
+| SLVT share | at most 32% of instances | 0% | 0% | 8.5% (3,670 of 43,223) |
+| Static IR drop | at most 2% per rail | VDD 1.28%, VSS 1.05% | VDD 1.28%, VSS 1.05% | VDD 1.51%, VSS 1.16% |
+| Power on the workload, TT | none (SRAMs 3.0 and 2.0 mW, 3.41 and 2.28 mW at 800 ps) | 29.83 mW (SRAMs 25.06) | 29.87 mW | 33.95 mW (SRAMs 28.49) |
+| Outline (goal at RTL freeze) | die area at most 36,658 um2 | 36,658 um2 | 36,658 um2 | 36,658 um2, every pin as in `lre` (`make check-footprint`) |
+| Utilization | 52% at the start | 51.7% at the floorplan, 55.4% final | same | 51.7% at the floorplan, 55.6% final |
+| Banned cells of the kit update | under 10% (frozen), none left (ECO, grade) | 0 | 0 | 0 |
+| ECO changes | no macro or pin moved, at most 25% of cells changed | | 0 cells changed (run eco-2) | no ECO level |
+| Port register skew | 5% of the period or 30 ps | 13.5 ps | 13.5 ps | 6.6 ps at SS |
+| Router markers, DRC, LVS | none | 0, 0 beyond stock, pass | 0, 0 beyond stock, pass | 0, 0 beyond stock, pass |
+| Size | about 50,000 instances (limit 100,000) | 29,364 synthesized; routed 42,764 logic cells and 49,141 instances without fill and decap (hold-22, signoff-3) | same | 29,038 synthesized; routed 43,223 logic cells and 49,600 instances without fill and decap |
+| Coverage | 90% of lines and branches | 100% lines, 99.0% branches | same | same |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | same | same |
+| Verdict | | **SIGNOFF PASS** | **SIGNOFF OPEN** (frozen check, `tool:` row) | **SIGNOFF PASS** |
 
-The frozen design signs off at the `lre` level with `SIGNOFF PASS`. The ECO
-level passes 29 checks, and its frozen check cannot run, because the ECO
+The routed instance counts leave out filler and decap cells and count the
+6,368 tap cells and nine SRAMs. The frozen design signs off at the `lre` level
+with `SIGNOFF PASS`, and so does the 1.25 GHz grade `lre_1250`. The ECO level
+passes every other check, and its frozen check cannot run, because the ECO
 changes nothing and the command refuses to compare a layout with itself. That
 item stands in signoff/pending with a reason starting `tool:`, the project's
 own comparison (`eco/check_frozen.py`, run by `make eco`) stands in for it, and
 `lre_eco` therefore reads SIGNOFF OPEN: the ECO level is **not signed off**.
+
+## Release 1.1
+
+Release 1.1 is commit a09b217. From a fresh clone with an empty build folder
+and an empty HOME, `make signoff SIGNOFF_ARGS=--record` rebuilt all three
+levels and ran the project's checks and the sign-off command on each (50
+minutes, 8 layout threads, exit 0), and `signoff run signoff/lre_1250.toml
+--release` then ran on the grade (runs/release-1.1.rst).
+
+* Signed off: the 1.25 GHz grade `lre_1250`, `SIGNOFF PASS` in
+  `make signoff` and `SIGNOFF PASS` with `--release`, and the frozen block
+  `lre` as in release 1.0, whose final DEF is byte for byte release 1.0's
+  (`make check-release-def`).
+* Open: the ECO level `lre_eco`, still `SIGNOFF OPEN` on the frozen check
+  alone, as in release 1.0.
+* The grade closed on the frozen RTL. Its flow keeps hold delay off the header
+  registers' nets into the SEC-DED encode trees and ends with a hold repair on
+  extracted wires (runs grade-1 and grade-hold, specification, Speed grade
+  1.25 GHz).
+* Views: `make LEVEL=lre_1250 views` writes the grade's GDS, LEF, netlist,
+  Liberty and SPEF for SS, TT and FF and SDC for both modes in
+  build/lre_1250/views, and checks the timing views. The integration notes
+  give the grade's figures.
 
 ## Release 1.0
 
@@ -94,17 +128,20 @@ tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants; the testbench at push depths 3, 4 and 5 with the pair rule; synthesis and the flow through placement with its gate; equivalence of the placed netlist; early sign-off; floorplan, Liberty, shift and reset checks, each with a bad input that must fail |
+| `make ci` | the test command: lock, design, bench, coverage and mutants; the testbench at push depths 3, 4 and 5 with the pair rule; synthesis and the flow through placement with its gate; equivalence of the placed netlist; early sign-off; floorplan, Liberty, shift and reset checks, each with a bad input that must fail; the 1.25 GHz grade through placement with its gate, floorplan check and early sign-off |
 | `make synth` | synthesis to build/lre/synth/lre.v |
+| `make LEVEL=lre_1250 TARGET` | any target of the frozen block for the 1.25 GHz grade instead, in build/lre_1250 |
 | `make place`, `cts`, `route`, `final`, `gds` | the layout stages, each rerun only when its inputs change |
 | `make views` | hand-off views of both levels in build/lre/views and build/lre_eco/views (GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF, SDC for func and shift), then the check of the timing views with its bad cases |
 | `make eco` | the kit update on run-time copies and the ECO stage on the routed database, to build/lre_eco |
-| `make signoff` | every stage to GDS and the ECO, the views, the project's own checks, then the sign-off command on `lre` and `lre_eco` (`SIGNOFF_ARGS=--record` or `--release` is passed to it) |
+| `make check-footprint` | the grade's die and pins against those of `lre` (`check-footprint-case` moves one pin and must fail) |
+| `make check-release-def` | the final DEF of `lre` against release 1.0's checksum |
+| `make signoff` | every stage to GDS of `lre`, the ECO and `lre_1250`, the views, the project's own checks, then the sign-off command on `lre`, `lre_eco` and `lre_1250` (`SIGNOFF_ARGS=--record` or `--release` is passed to it) |
 
-`make signoff` took 35 minutes from a fresh clone with an empty build folder
-and an empty HOME (run signoff-3), and its final DEF is byte for byte the one
-that the working build made from the same settings. `make ci` passed its 19
-steps in 394 s from a fresh clone of commit 3d57764 with an empty HOME.
+`make signoff` took 50 minutes from a fresh clone with an empty build folder
+and an empty HOME (run signoff-4), and its final DEFs are byte for byte those
+that the working build made from the same settings. `make ci` passed its 23
+steps in 537 s from a fresh clone of commit a09b217 with an empty HOME.
 
 `build/` may be a link to a cache folder. Nothing in it is committed.
 
@@ -116,8 +153,9 @@ steps in 394 s from a fresh clone of commit 3d57764 with an empty HOME.
 | model/ | the reference model used by the testbench, and the model of the 64x256 SRAM |
 | tb/ | the self-checking testbench (twelve runs) |
 | tests/ | the scan shift and four-state reset benches, the push-depth top and pair-rule checker for the testbench, and bad inputs for the project's checks in tests/cases |
-| constraints/ | the SDC for the flow and both sign-off modes |
-| flow/ | layout settings and hooks: outline, macros, pins, power grid, scan stitching, clock checks, views |
+| constraints/ | the SDC for the flow and both sign-off modes, at 909 ps or, for the grade, 800 ps |
+| flow/ | layout settings and hooks: outline, macros, pins, power grid, scan stitching, clock checks, views; the grade's settings (lre_1250.mk), its hold split at the encode trees and its last hold repair |
+| designs/ | the design file of the 1.25 GHz grade (the frozen block's is design.json) |
 | eco/ | the kit update, the ECO stage and its layout comparison |
 | scripts/ | the project's own checks and CI script |
 | signoff/ | the sign-off configuration and the specification's limits |
@@ -142,5 +180,12 @@ steps in 394 s from a fresh clone of commit 3d57764 with an empty HOME.
   moved by one header only at the 5 of its 12 offsets where the correct header
   is the last one that the ports allow.
 * The SRAM views are typical only, so paths through the SRAMs and the power and
-  IR figures rest on estimates. DRC ran on 76 of 378 windows, as the sign-off
-  command draws them. Power leaves out glitches.
+  IR figures rest on estimates, on every level. DRC ran on 76 of 378 windows,
+  as the sign-off command draws them. Power leaves out glitches.
+* The grade's hold at FF rests on a last hold repair on extracted wires
+  (`flow/final_hold.tcl`), because the flow's own estimate reads the header
+  inputs 12 to 16 ps better than the extracted layout. That step aims at
+  13 ps and sign-off read +12.8 ps. The grade keeps about 0.5% of the 2% IR
+  limit for the chip, against about 0.7% for `lre`.
+* The mutant survivor 109 and the R16 weakness above hold for the grade too,
+  since it is the same RTL and testbench.
