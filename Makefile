@@ -70,7 +70,8 @@ route: cts
 	$(call layout_stage,5_route,do-route,$(LAYOUT_RESULTS)/4_cts.odb $(FLOW_FILES))
 
 final: route
-	$(call layout_stage,6_final,do-finish,$(LAYOUT_RESULTS)/5_route.odb $(FLOW_FILES) flow/final_pre.tcl flow/final_hold.tcl)
+	$(call layout_stage,6_final,do-finish,$(LAYOUT_RESULTS)/5_route.odb $(FLOW_FILES) flow/final_pre.tcl flow/final_hold.tcl \
+	  flow/routed_repair.tcl)
 	cp -p $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_DIR)/final.odb
 	cp -p $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
 

@@ -16,6 +16,8 @@ proc report_slack {label} {
   return $lines
 }
 
+source [file join [file dirname [info script]] .. flow routed_repair.tcl]
+
 proc is_fill {master} {
   return [regexp {^(FILLER|DECAP)} [$master getName]]
 }
@@ -108,43 +110,8 @@ if {$repair_setup || $repair_hold} {
     repair_timing -hold {*}$options
   }
 
-  # Only new and resized cells may move in legalization
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Wires of every net on a changed cell are routed again
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]
-        && [dict get $start_place $name] eq [$inst getLocation]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted $name
-  }
+  place_changed_cells $block $start_master
+  set rerouted [lindex [unroute_changed_nets $block $start_master $start_place] 1]
   global_route -end_incremental
   detailed_route -output_drc $work/eco_route_drc.rpt -verbose 0
 

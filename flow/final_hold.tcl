@@ -3,6 +3,8 @@
 # inputs read 12 to 16 ps lower once extracted. Here the routed block is extracted
 # with the kit's rules, every endpoint under LRE_FINAL_HOLD_MARGIN at FF gets hold
 # delay, and only the nets of new or resized cells are routed again.
+source $::env(LRE_FLOW_DIR)/routed_repair.tcl
+
 set ::final_hold_margin $::env(LRE_FINAL_HOLD_MARGIN)
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/final_hold.spef
@@ -42,45 +44,9 @@ if {[worst_slack -min -corner fast] < $::final_hold_margin} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $::final_hold_margin -hold_missed_only -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_remap
 
-  # Cells that repair left as they were stay in place
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Nets on new, resized or moved cells are routed again
-  set nets [dict create]
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]
-        && [dict get $start_place $name] eq [$inst getLocation]} {
-      continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "final hold: $changed cells new, resized or moved, [dict size $nets] nets routed again"
+  place_changed_cells $block $start_master
+  lassign [unroute_changed_nets $block $start_master $start_place] changed nets
+  puts "final hold: $changed cells new, resized or moved, [llength $nets] nets routed again"
   global_route -end_incremental
   set markers $::env(REPORTS_DIR)/final_hold_drc.rpt
   detailed_route -output_drc $markers -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 0
