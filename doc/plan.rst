@@ -628,7 +628,7 @@ since repair stops near its 50 ps setup margin.
 The levers that the 1.1 GHz reports showed were judged on that layout.
 
 * Hold buffers on the trees' stems. The two on the worst path served the next
-  scan flop and an XNOR2 into an SRAM check bit. We keep them off the stem: the
+  scan flop and a short path through one XNOR2. We keep them off the stem: the
   clock tree step gives each header register's short loads (its SRAM data bit
   and the next scan flop) a buffer of their own and keeps the register's nets,
   through repair's buffers and inverters, from later repair, so hold delay goes

@@ -36,8 +36,9 @@ margin, so the XOR2 and XNOR2 cells of the trees stayed LVT and RVT. The worst
 path is still the header encode into the header SRAM, with two hold buffers
 (``hold8794``, ``hold8795``, 77 ps at SS) and a repair buffer on its stem.
 Those hold buffers serve the next flop of the scan chain
-(``u_ingress.spare[185]/SI``) and an XNOR2 that feeds an SRAM check bit, and
-they delay all eleven XOR stages behind them as well.
+(``u_ingress.spare[185]/SI``) and a short path through one XNOR2 (hold slack
+27.5 ps at FF behind them), and they delay the whole encode tree behind them
+as well.
 
 Hold missed the chip's +10 ps at FF by 0.1 ps, at a header input into the
 spare register. Four endpoints were under +15 ps, all header inputs into the
