@@ -41,6 +41,22 @@ Verdict lines
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS lre_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Repeat at commit bf31c5b
+------------------------
+
+Two commits after the release (5ab9307, bf31c5b) moved the placement and
+reroute step that the ECO and the grade's last hold repair share into one file.
+``make signoff`` without ``--record`` then ran again from a fresh clone of
+bf31c5b (3,553 s, exit 0). Every final DEF was byte for byte the release's,
+and each level's record check compared its figures with runs/signoff.csv and
+passed:
+
+::
+
+    SIGNOFF PASS lre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN lre_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS lre_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What is signed off and what is open
 -----------------------------------
 

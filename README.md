@@ -140,8 +140,10 @@ tools/README.rst.
 
 `make signoff` took 50 minutes from a fresh clone with an empty build folder
 and an empty HOME (run signoff-4), and its final DEFs are byte for byte those
-that the working build made from the same settings. `make ci` passed its 23
-steps in 537 s from a fresh clone of commit a09b217 with an empty HOME.
+that the working build made from the same settings. A repeat from a fresh
+clone of commit bf31c5b gave the same DEFs and verdicts in 59 minutes
+(runs/release-1.1.rst). `make ci` passed its 23 steps in 537 s from a fresh
+clone of commit a09b217, and in 548 s from one of bf31c5b, with an empty HOME.
 
 `build/` may be a link to a cache folder. Nothing in it is committed.
 
