@@ -104,3 +104,10 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 36658
+
+# Hold margin for flat chip timing: the chip times its eight engines flat and
+# needs at least 10 ps of hold slack, beyond the 10 ps hold uncertainty, at every
+# endpoint of the block in every mode and corner
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
