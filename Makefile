@@ -226,7 +226,7 @@ SIGNOFF_ARGS =
 OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-shift check-reset-x \
   check-eco check-eco-case views check-release-def
 GRADE_CHECKS = check-placed check-floorplan check-targets check-shift check-reset-x views \
-  check-footprint check-footprint-case
+  check-footprint check-footprint-case check-release-def
 
 signoff: gds placed-netlist $(ECO_OUT)/final.gds
 	status=0; \
@@ -236,9 +236,15 @@ signoff: gds placed-netlist $(ECO_OUT)/final.gds
 	for level in lre lre_eco lre_1250; do signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; done; \
 	exit $$status
 
-# The frozen block rebuilds to release 1.0's final DEF, byte for byte
+# Each level rebuilds to its last release's final DEF, byte for byte
+ifeq ($(LEVEL),lre)
+RELEASE_DEF_SUM = runs/release-1.0.def.sha256
+else
+RELEASE_DEF_SUM = runs/release-1.1.def.sha256
+endif
+
 check-release-def: final
-	sha256sum --check runs/release-1.0.def.sha256
+	sha256sum --check $(RELEASE_DEF_SUM)
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

@@ -6,6 +6,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 export LRE_GRADE = 1250
 
+# Release 1.1 settings
+# The grade keeps the repair and scan settings that it was released with, so that
+# a change made for the frozen block reaches it only where it is chosen here.
+export HOLD_SLACK_MARGIN = 22
+export SETUP_SLACK_MARGIN = 50
+export LRE_STITCH_ORDER = place
+
 # Libraries
 # SLVT serves every cell but those that the kit update bans, within 32% of the cells.
 export ASAP7_USE_VT = LVT RVT SLVT
