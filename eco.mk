@@ -9,6 +9,11 @@ ECO_OUT = $(CURDIR)/build/lre_eco
 ECO_FILL_TYPES = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 ECO_FILL_CELLS = $(foreach vt,L R,$(addsuffix _ASAP7_75t_$(vt),$(ECO_FILL_TYPES)))
 
+# The ECO's last hold repair aims at the chip's 10 ps at FF plus the 3 ps that the same
+# step and sign-off were seen to differ on the grade. The seed is the flow's.
+ECO_HOLD_MARGIN = 13
+ECO_SEED = 7
+
 .PHONY: eco kit-update check-eco check-eco-case
 
 eco: $(ECO_OUT)/final.gds

@@ -93,22 +93,14 @@ set before [report_slack before]
 report_checks -path_delay max -corner slow -format end -group_path_count 5
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 
-# Repair, only where the updated RC leaves a miss
-set repair_setup [expr {[worst_slack -max] < 0}]
-set repair_hold [expr {[worst_slack -min] < 0}]
+# Setup repair, only where the updated RC leaves a miss
 set rerouted {}
-if {$repair_setup || $repair_hold} {
+if {[worst_slack -max] < 0} {
   remove_fillers
   global_route -start_incremental
 
   # Moving existing cells would break the frozen placement, so repair only sizes and adds cells.
-  set options {-skip_cell_moves -skip_placing_again -skip_gate_cloning -skip_pin_swap -skip_remap}
-  if {$repair_setup} {
-    repair_timing -setup {*}$options
-  }
-  if {$repair_hold} {
-    repair_timing -hold {*}$options
-  }
+  repair_timing -setup -skip_cell_moves -skip_placing_again -skip_gate_cloning -skip_pin_swap -skip_remap
 
   place_changed_cells $block $start_master
   set rerouted [lindex [unroute_changed_nets $block $start_master $start_place] 1]
@@ -117,13 +109,13 @@ if {$repair_setup || $repair_hold} {
 
   filler_placement [split $::env(LRE_FILL_CELLS)]
   global_connect
-
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $work/after.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $work/after.spef
-  }
 }
+
+# Hold at FF, on the extracted wires and with the constraints read again on them.
+# The chip's floor of 10 ps plus the gap seen between this step and sign-off.
+set hold [repair_extracted_hold $kit/rcx_patterns.rules $work/after.spef $::env(LRE_SDC) $::env(LRE_HOLD_MARGIN) \
+  $work/eco_hold_drc.rpt $::env(LRE_FILL_CELLS) $::env(LRE_SEED)]
+set rerouted [lsort -unique [concat $rerouted [lindex $hold 1]]]
 set after [report_slack after]
 
 # Change record

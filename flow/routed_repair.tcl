@@ -45,3 +45,62 @@ proc unroute_changed_nets {block start_master start_place} {
   }
   return [list $changed [dict keys $nets]]
 }
+
+# Parasitics of the routed wires from RULES, written to SPEF and read at both corners.
+# The port budgets count from the mean clock arrival, which is chosen again on the
+# extracted wires, as sign-off chooses it, so the constraints SDC are read again.
+proc read_extracted {rules spef sdc} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  source $sdc
+}
+
+proc extracted_hold_report {label margin} {
+  puts [format "final hold %s: setup %.1f ps (slow), hold %.1f ps (fast), %d endpoints under the margin" $label \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast] \
+    [llength [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 100000 \
+      -endpoint_path_count 1]]]
+}
+
+# Hold repair at FF on extracted wires. Every endpoint under MARGIN gets hold delay,
+# and only the nets of new or resized cells are routed again. The constraints leave
+# scan_en free, so one pass holds the paths of both modes. Returns the number of
+# changed cells and the nets routed again.
+proc repair_extracted_hold {rules spef sdc margin markers fill_cells seed} {
+  set block [ord::get_db_block]
+  read_extracted $rules $spef $sdc
+  extracted_hold_report before $margin
+  if {[worst_slack -min -corner fast] >= $margin} {
+    return [list 0 {}]
+  }
+
+  set start_master [dict create]
+  set start_place [dict create]
+  foreach inst [$block getInsts] {
+    dict set start_master [$inst getName] [[$inst getMaster] getName]
+    dict set start_place [$inst getName] [$inst getLocation]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_remap
+
+  place_changed_cells $block $start_master
+  lassign [unroute_changed_nets $block $start_master $start_place] changed nets
+  puts "final hold: $changed cells new, resized or moved, [llength $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $markers -or_seed $seed -droute_end_iter 64 -verbose 0
+  if {[file exists $markers] && [file size $markers] > 0} {
+    utl::error FLW 960 "router markers left after the hold repair, see $markers"
+  }
+
+  filler_placement $fill_cells
+  global_connect
+  read_extracted $rules $spef $sdc
+  extracted_hold_report after $margin
+  return [list $changed $nets]
+}
