@@ -3,13 +3,14 @@
 ECO_FLOW = $(ECO_DIR)/flow
 ECO_RESULTS = $(ECO_FLOW)/results/asap7/lre/base
 
-$(ECO_OUT)/final.odb: $(LAYOUT_DIR)/final.odb $(ECO_KIT)/dont_use.txt eco/eco.tcl flow/routed_repair.tcl $(SDC_FILE)
+$(ECO_OUT)/final.odb: $(LAYOUT_DIR)/final.odb $(ECO_KIT)/dont_use.txt eco/eco.tcl flow/routed_repair.tcl $(SDC_FILE) eco.mk
 	mkdir -p $(ECO_DIR)/work
 	LRE_DB=$(LAYOUT_DIR)/final.odb LRE_SDC=$(CURDIR)/$(SDC_FILE) LRE_KIT=$(ECO_KIT) LRE_OUT=$(ECO_OUT) \
 	  LRE_WORK=$(ECO_DIR)/work LRE_DONT_USE='$(DONT_USE_CELLS)' LRE_FILL_CELLS='$(ECO_FILL_CELLS)' \
+	  LRE_HOLD_MARGIN=$(ECO_HOLD_MARGIN) LRE_SEED=$(ECO_SEED) \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || \
 	  { grep -E "ERROR|Error" $(ECO_DIR)/eco.log | head -20; exit 1; }
-	grep -E "^(before|after) " $(ECO_DIR)/eco.log
+	grep -E "^(before|after|final hold) " $(ECO_DIR)/eco.log
 
 # The merge reads the LEF paths of its layer file relative to the DEF, so the DEF goes
 # into a results folder of its own, where the flow writes that file.
