@@ -3,7 +3,7 @@
 ECO_FLOW = $(ECO_DIR)/flow
 ECO_RESULTS = $(ECO_FLOW)/results/asap7/lre/base
 
-$(ECO_OUT)/final.odb: $(LAYOUT_DIR)/final.odb $(ECO_KIT)/dont_use.txt eco/eco.tcl flow/routed_repair.tcl $(SDC_FILE) eco.mk
+$(ECO_OUT)/final.odb: $(LAYOUT_DIR)/final.odb $(ECO_KIT)/dont_use.txt eco/eco.tcl flow/routed_repair.tcl $(SDC_FILE) eco.mk tools/layout.mk
 	mkdir -p $(ECO_DIR)/work
 	LRE_DB=$(LAYOUT_DIR)/final.odb LRE_SDC=$(CURDIR)/$(SDC_FILE) LRE_KIT=$(ECO_KIT) LRE_OUT=$(ECO_OUT) \
 	  LRE_WORK=$(ECO_DIR)/work LRE_DONT_USE='$(DONT_USE_CELLS)' LRE_FILL_CELLS='$(ECO_FILL_CELLS)' \

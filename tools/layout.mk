@@ -13,6 +13,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
   SDC_FILE=$(CURDIR)/$(SDC_FILE) DONT_USE_CELLS='$(DONT_USE_CELLS) $(LEVEL_DONT_USE)' $(LEVEL_FLOW_ARGS)
 
+# Options of the router's own repair_timing for repairs on a routed database, which
+# stock OpenROAD does not take: no cell moves, no new placement, no rebuilt logic, and
+# for hold no padding at ends that already meet the margin
+export LRE_ROUTED_HOLD_OPTIONS = -hold_missed_only -skip_cell_moves -skip_remap
+export LRE_ROUTED_SETUP_OPTIONS = -skip_cell_moves -skip_placing_again -skip_remap
+
 # Runs ORFS steps $(2) as stage $(1) when the content of the files $(3) or the command differs from the last run's,
 # then writes the stage's database as DEF $(4)
 define layout_stage
