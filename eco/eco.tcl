@@ -100,7 +100,7 @@ if {[worst_slack -max] < 0} {
   global_route -start_incremental
 
   # Moving existing cells would break the frozen placement, so repair only sizes and adds cells.
-  repair_timing -setup -skip_cell_moves -skip_placing_again -skip_gate_cloning -skip_pin_swap -skip_remap
+  repair_timing -setup -skip_gate_cloning -skip_pin_swap {*}$::env(LRE_ROUTED_SETUP_OPTIONS)
 
   place_changed_cells $block $start_master
   set rerouted [lindex [unroute_changed_nets $block $start_master $start_place] 1]

@@ -62,7 +62,17 @@ if {[info exists ::env(LRE_HOLD_AFTER_FORK)] && $::env(LRE_HOLD_AFTER_FORK)} {
   source $::env(LRE_FLOW_DIR)/hold_fork.tcl
 }
 
-repair_timing_helper
+# Hold delay cells
+# The kit's delay cells fall under the flow's dont-use patterns. A level that names
+# them in LRE_HOLD_CELLS lets hold repair alone use them, after setup repair.
+if {[info exists ::env(LRE_HOLD_CELLS)] && $::env(LRE_HOLD_CELLS) ne ""} {
+  repair_timing_helper -setup
+  unset_dont_use $::env(LRE_HOLD_CELLS)
+  repair_timing_helper -hold
+  set_dont_use $::env(LRE_HOLD_CELLS)
+} else {
+  repair_timing_helper
+}
 
 # Port buffers
 # Repair can fold a port's buffer into the logic behind it (hdr_valid once went

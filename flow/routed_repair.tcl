@@ -87,7 +87,17 @@ proc repair_extracted_hold {rules spef sdc margin markers fill_cells seed} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_remap
+  set hold_cells {}
+  if {[info exists ::env(LRE_HOLD_CELLS)]} {
+    set hold_cells $::env(LRE_HOLD_CELLS)
+  }
+  if {$hold_cells ne ""} {
+    unset_dont_use $hold_cells
+  }
+  repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning {*}$::env(LRE_ROUTED_HOLD_OPTIONS)
+  if {$hold_cells ne ""} {
+    set_dont_use $hold_cells
+  }
 
   place_changed_cells $block $start_master
   lassign [unroute_changed_nets $block $start_master $start_place] changed nets
