@@ -48,7 +48,7 @@ define stage_report
 	done
 endef
 
-.PHONY: floorplan place cts route final gds views signoff early check-floorplan check-floorplan-case \
+.PHONY: floorplan place cts route final gds views signoff early check-floorplan check-floorplan-case hold-census hold-census-case \
   check-targets check-targets-case check-views check-views-case check-views-sdc-case picture power-sources clean-layout
 
 floorplan: synth layout-inputs
@@ -67,11 +67,11 @@ cts: place
 	$(call stage_report,4_cts,1)
 
 route: cts
-	$(call layout_stage,5_route,do-route,$(LAYOUT_RESULTS)/4_cts.odb $(FLOW_FILES))
+	$(call layout_stage,5_route,do-route,$(LAYOUT_RESULTS)/4_cts.odb $(FLOW_FILES) flow/route_pre.tcl)
 
 final: route
 	$(call layout_stage,6_final,do-finish,$(LAYOUT_RESULTS)/5_route.odb $(FLOW_FILES) flow/final_pre.tcl flow/final_hold.tcl \
-	  flow/routed_repair.tcl)
+	  flow/routed_repair.tcl flow/extract.tcl tools/layout.mk)
 	cp -p $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_DIR)/final.odb
 	cp -p $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
 
@@ -235,6 +235,35 @@ signoff: gds placed-netlist $(ECO_OUT)/final.gds
 	for check in $(GRADE_CHECKS); do $(MAKE) --no-print-directory LEVEL=lre_1250 $$check || status=1; done; \
 	for level in lre lre_eco lre_1250; do signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; done; \
 	exit $$status
+
+# Hold buffers of the routed layout by the endpoints that they serve, with hold at FF
+# with and without them in both modes, and the workload's power at TT by group from a
+# sign-off power run of its own. The census is build/$(LEVEL)/census/census.rst.
+CENSUS_DIR = $(CURDIR)/build/$(LEVEL)/census
+CENSUS_SIGNOFF = build/$(LEVEL)/census/signoff
+
+hold-census: gds
+	mkdir -p $(CENSUS_DIR)
+	signoff run signoff/$(LEVEL).toml --only power --out $(CENSUS_SIGNOFF)
+	for mode in func shift; do \
+	  LRE_DB=$(LAYOUT_DIR)/final.odb LRE_RULES=$(LEVEL_RULES) LRE_SDC=$(CURDIR)/$(SDC_FILE) LRE_MODE=$$mode \
+	    LRE_OUT=$(CENSUS_DIR) $(ROUTER) -threads $(NUM_CORES) -exit scripts/hold_census.tcl \
+	    > $(CENSUS_DIR)/$$mode.log 2>&1 || { tail -20 $(CENSUS_DIR)/$$mode.log; exit 1; }; \
+	  grep "^census" $(CENSUS_DIR)/$$mode.log; \
+	done
+	LRE_OUT=$(CENSUS_DIR) LRE_POWER=$(CURDIR)/$(CENSUS_SIGNOFF)/power/instances.tsv python3 scripts/hold_census.py
+
+# The summary must fail on a power table with one line that does not parse
+hold-census-case:
+	rm -rf $(CENSUS_DIR)/case
+	mkdir -p $(CENSUS_DIR)/case
+	for mode in func shift; do mkdir -p $(CENSUS_DIR)/case/$$mode; cp $(CENSUS_DIR)/$$mode/*.tsv $(CENSUS_DIR)/case/$$mode/; done
+	sed '5000s/\t\([0-9.e-]*\)\t\([0-9.e-]*\)$$/\t\1x\t\2/' $(CENSUS_SIGNOFF)/power/instances.tsv \
+	  > $(CENSUS_DIR)/case/instances.tsv
+	! LRE_OUT=$(CENSUS_DIR)/case LRE_POWER=$(CENSUS_DIR)/case/instances.tsv python3 scripts/hold_census.py \
+	  > $(CENSUS_DIR)/case/census.log 2>&1
+	cat $(CENSUS_DIR)/case/census.log
+	grep -q "line 5000: leakage_w is" $(CENSUS_DIR)/case/census.log
 
 # Each level rebuilds to its last release's final DEF, byte for byte
 ifeq ($(LEVEL),lre)
