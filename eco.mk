@@ -9,10 +9,17 @@ ECO_OUT = $(CURDIR)/build/lre_eco
 ECO_FILL_TYPES = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 ECO_FILL_CELLS = $(foreach vt,L R,$(addsuffix _ASAP7_75t_$(vt),$(ECO_FILL_TYPES)))
 
-# The ECO's last hold repair aims at the chip's 10 ps at FF plus the 3 ps that the same
-# step and sign-off were seen to differ on the grade. The seed is the flow's.
+# The ECO's last hold repair aims 3 ps over the chip's 10 ps at FF, as the flow's last
+# repair does. The seed is the flow's.
 ECO_HOLD_MARGIN = 13
 ECO_SEED = 7
+
+# The hold repair times func and shift in turn, on wires extracted in OpenROAD from
+# the layout's DEF
+ECO_HOLD_MODES = func shift
+ECO_EXTRACTOR = openroad
+ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef)
 
 .PHONY: eco kit-update check-eco check-eco-case
 

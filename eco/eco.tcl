@@ -113,8 +113,12 @@ if {[worst_slack -max] < 0} {
 
 # Hold at FF, on the extracted wires and with the constraints read again on them.
 # The chip's floor of 10 ps plus the gap seen between this step and sign-off.
+# Each sign-off mode is repaired in turn, on wires that the extractor outside this
+# session reads, with the kit's cut resistance.
+set options [dict create modes $::env(LRE_HOLD_MODES) extractor $::env(LRE_EXTRACTOR) lefs $::env(LRE_LEFS) \
+  rc $kit/setRC.tcl]
 set hold [repair_extracted_hold $kit/rcx_patterns.rules $work/after.spef $::env(LRE_SDC) $::env(LRE_HOLD_MARGIN) \
-  $work/eco_hold_drc.rpt $::env(LRE_FILL_CELLS) $::env(LRE_SEED)]
+  $work/eco_hold_drc.rpt $::env(LRE_FILL_CELLS) $::env(LRE_SEED) $options]
 set rerouted [lsort -unique [concat $rerouted [lindex $hold 1]]]
 set after [report_slack after]
 

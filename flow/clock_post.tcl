@@ -105,5 +105,11 @@ foreach port [$block getBTerms] {
 }
 set_dont_touch [get_cells $port_buffers]
 
+# The timer's dont-touch does not reach the database, and repair at global route once
+# folded the hdr_valid buffer into an AND gate, so the database marks them too
+foreach cell [get_cells $port_buffers] {
+  [sta::sta_to_db_inst $cell] setDoNotTouch 1
+}
+
 detailed_placement
 check_placement -verbose

@@ -39,26 +39,46 @@ export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LRE_FLOW_DIR)/scan_stitch.tcl
+# Chains keep the flops of one clock gate together, so that few links see skew
+export LRE_STITCH_ORDER = gate
 
 # Clock tree
 export PRE_CTS_TCL = $(LRE_FLOW_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(LRE_FLOW_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# The chip times the block flat and needs 10 ps of hold at FF, and sign-off reads the
-# west inputs up to 11 ps under the flow's own estimate, so repair keeps 22 ps.
-export HOLD_SLACK_MARGIN = 22
-# Repair leaves 50 ps of setup slack where it can, for the kit update's ECO to spend on the
-# SEC-DED trees and the east-bound buses. It cost 15 um2 on the routed block.
-export SETUP_SLACK_MARGIN = 50
+# The chip times the block flat and needs 10 ps of hold at FF. Repair on estimated
+# wires aims 3 ps over it, and the last repair on extracted wires takes the endpoints
+# that the estimate misreads (the west header inputs, by up to 11 ps).
+export HOLD_SLACK_MARGIN = 13
+# The kit's delay cells give up to twice a buffer's delay for the same area, and serve
+# hold repair alone (flow/clock_post.tcl).
+export LRE_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+# Repair leaves setup slack where it can, for the kit update's ECO to spend on the
+# SEC-DED trees and the east-bound buses. The block keeps +75 ps at sign-off, and the
+# flow read the worst path 6 to 14 ps under sign-off, so repair aims at 75 ps.
+export SETUP_SLACK_MARGIN = 75
 
 # Routing
+# Hold is left to the last repair, on extracted wires (flow/route_pre.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(LRE_FLOW_DIR)/route_pre.tcl
+export LRE_ROUTE_HOLD_REPAIR = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export OR_SEED = 7
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(LRE_FLOW_DIR)/final_pre.tcl
+# The last hold repair works on extracted wires (flow/final_hold.tcl) and aims 3 ps
+# over the chip's 10 ps at FF.
+export LRE_FINAL_HOLD_MARGIN = 13
+# It repairs func and shift in turn, as sign-off times them, since the flow's constraints
+# leave scan_en free and read some register inputs 3 ps over func. The wires are
+# extracted in OpenROAD, with the kit's cut resistance.
+export LRE_FINAL_HOLD_MODES = func shift
+export LRE_EXTRACTOR = openroad
+# The flow clears its fill list before this stage, so the repair gets a copy
+export LRE_FINAL_FILL_CELLS = $(FILL_CELLS)
 
 # Every stage
 export NUM_CORES = 8

@@ -4,6 +4,20 @@
 # with the level's rules and repaired to LRE_FINAL_HOLD_MARGIN at FF.
 source $::env(LRE_FLOW_DIR)/routed_repair.tcl
 
+# A level may repair each sign-off mode in turn (LRE_FINAL_HOLD_MODES) and extract
+# outside the session (LRE_EXTRACTOR), since the router's own extraction read an SRAM's
+# data pins up to 5 ps over their hold in the extractor that sign-off runs.
+set options [dict create]
+if {[info exists ::env(LRE_FINAL_HOLD_MODES)]} {
+  dict set options modes $::env(LRE_FINAL_HOLD_MODES)
+}
+if {[info exists ::env(LRE_EXTRACTOR)] && $::env(LRE_EXTRACTOR) ne ""} {
+  dict set options extractor $::env(LRE_EXTRACTOR)
+  dict set options lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  dict set options rc $::env(SET_RC_TCL)
+}
+
 define_process_corner -ext_model_index 0 X
 repair_extracted_hold $::env(RCX_RULES) $::env(RESULTS_DIR)/final_hold.spef $::env(LRE_SDC) \
-  $::env(LRE_FINAL_HOLD_MARGIN) $::env(REPORTS_DIR)/final_hold_drc.rpt $::env(LRE_FINAL_FILL_CELLS) $::env(OR_SEED)
+  $::env(LRE_FINAL_HOLD_MARGIN) $::env(REPORTS_DIR)/final_hold_drc.rpt $::env(LRE_FINAL_FILL_CELLS) $::env(OR_SEED) \
+  $options

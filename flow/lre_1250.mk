@@ -12,6 +12,10 @@ export LRE_GRADE = 1250
 export HOLD_SLACK_MARGIN = 22
 export SETUP_SLACK_MARGIN = 50
 export LRE_STITCH_ORDER = place
+export LRE_HOLD_CELLS =
+export LRE_ROUTE_HOLD_REPAIR =
+export LRE_FINAL_HOLD_MODES =
+export LRE_EXTRACTOR =
 
 # Libraries
 # SLVT serves every cell but those that the kit update bans, within 32% of the cells.

@@ -46,17 +46,41 @@ proc unroute_changed_nets {block start_master start_place} {
   return [list $changed [dict keys $nets]]
 }
 
-# Parasitics of the routed wires from RULES, written to SPEF and read at both corners.
-# The port budgets count from the mean clock arrival, which is chosen again on the
-# extracted wires, as sign-off chooses it, so the constraints SDC are read again.
-proc read_extracted {rules spef sdc} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
+set ::routed_repair_dir [file dirname [file normalize [info script]]]
+
+# Parasitics of the routed wires from RULES, written to SPEF. With an extractor in
+# OPTIONS the layout goes to it as DEF (flow/extract.tcl), and the cuts there take the
+# resistance of the kit's RC table. Otherwise the session extracts.
+proc extract_to_spef {rules spef options} {
+  if {![dict exists $options extractor] || [dict get $options extractor] eq ""} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    return
+  }
+  set def [file rootname $spef].def
+  write_def $def
+  set script [file join $::routed_repair_dir extract.tcl]
+  exec env LRE_LEFS=[dict get $options lefs] LRE_DEF=$def LRE_RC=[dict get $options rc] LRE_RULES=$rules \
+    LRE_SPEF=$spef [dict get $options extractor] -no_init -exit $script >@ stdout 2>@ stderr
+}
+
+# Constraints SDC read in MODE over those in force. The port budgets count from the
+# mean clock arrival, which is chosen again on the extracted wires, as sign-off chooses
+# it. The modes differ in the case analysis on the scan ports, which is cleared first.
+proc read_mode {sdc mode} {
+  foreach port [get_ports {scan_en scan_in[*]}] {
+    catch {unset_case_analysis $port}
+  }
+  set ::env(LRE_MODE) $mode
+  set ::clock_tree_built 1
+  source $sdc
+}
+
+proc read_extracted {rules spef options} {
+  extract_to_spef $rules $spef $options
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
-  set ::clock_tree_built 1
-  source $sdc
 }
 
 proc extracted_hold_report {label margin} {
@@ -67,14 +91,30 @@ proc extracted_hold_report {label margin} {
 }
 
 # Hold repair at FF on extracted wires. Every endpoint under MARGIN gets hold delay,
-# and only the nets of new or resized cells are routed again. The constraints leave
-# scan_en free, so one pass holds the paths of both modes. Returns the number of
-# changed cells and the nets routed again.
-proc repair_extracted_hold {rules spef sdc margin markers fill_cells seed} {
+# and only the nets of new or resized cells are routed again. OPTIONS may name the
+# modes to repair in turn (func and shift, as sign-off times them; by default the
+# flow's constraints, which leave scan_en free) and an extractor. Returns the number
+# of changed cells and the nets routed again.
+proc repair_extracted_hold {rules spef sdc margin markers fill_cells seed {options {}}} {
   set block [ord::get_db_block]
-  read_extracted $rules $spef $sdc
-  extracted_hold_report before $margin
-  if {[worst_slack -min -corner fast] >= $margin} {
+  set modes flow
+  if {[dict exists $options modes] && [dict get $options modes] ne ""} {
+    set modes [dict get $options modes]
+  }
+  read_extracted $rules $spef $options
+  set missed 0
+  foreach mode $modes {
+    read_mode $sdc $mode
+    set label [expr {$mode eq "flow" ? "before" : "before, $mode"}]
+    extracted_hold_report $label $margin
+    if {[worst_slack -min -corner fast] < $margin} {
+      set missed 1
+    }
+  }
+  if {!$missed} {
+    if {$modes ne "flow"} {
+      read_mode $sdc flow
+    }
     return [list 0 {}]
   }
 
@@ -94,7 +134,12 @@ proc repair_extracted_hold {rules spef sdc margin markers fill_cells seed} {
   if {$hold_cells ne ""} {
     unset_dont_use $hold_cells
   }
-  repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning {*}$::env(LRE_ROUTED_HOLD_OPTIONS)
+  foreach mode $modes {
+    if {[llength $modes] > 1} {
+      read_mode $sdc $mode
+    }
+    repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning {*}$::env(LRE_ROUTED_HOLD_OPTIONS)
+  }
   if {$hold_cells ne ""} {
     set_dont_use $hold_cells
   }
@@ -110,7 +155,14 @@ proc repair_extracted_hold {rules spef sdc margin markers fill_cells seed} {
 
   filler_placement $fill_cells
   global_connect
-  read_extracted $rules $spef $sdc
-  extracted_hold_report after $margin
+  read_extracted $rules $spef $options
+  foreach mode $modes {
+    read_mode $sdc $mode
+    set label [expr {$mode eq "flow" ? "after" : "after, $mode"}]
+    extracted_hold_report $label $margin
+  }
+  if {$modes ne "flow"} {
+    read_mode $sdc flow
+  }
   return [list $changed $nets]
 }
