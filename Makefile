@@ -224,7 +224,7 @@ check-footprint-case:
 # or --release to the command.
 SIGNOFF_ARGS =
 OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-shift check-reset-x \
-  check-eco check-eco-case views check-release-def
+  check-eco check-eco-case views check-release-def hold-census hold-census-case
 GRADE_CHECKS = check-placed check-floorplan check-targets check-shift check-reset-x views \
   check-footprint check-footprint-case check-release-def
 
@@ -267,7 +267,7 @@ hold-census-case:
 
 # Each level rebuilds to its last release's final DEF, byte for byte
 ifeq ($(LEVEL),lre)
-RELEASE_DEF_SUM = runs/release-1.0.def.sha256
+RELEASE_DEF_SUM = runs/release-1.2.def.sha256
 else
 RELEASE_DEF_SUM = runs/release-1.1.def.sha256
 endif
