@@ -44,10 +44,10 @@ uncertainty), ``signoff run signoff/lre_eco.toml --only slack,electrical``:
     figures: period_ns=0.909 setup_slack_ns=0.059697 hold_slack_ns=0.024029
     hold/func/FF  0.024029 ns, hdr_window[126] to u_ingress.spare[190]$_DFF_P_/D
 
-===================================  ==============  ==============
+===================================  ==============  =================
 Figure                               eco-repair      eco-hold
-===================================  ==============  ==============
-Repair                               to 0, estimated to 13 ps, extracted
+===================================  ==============  =================
+Repair                               to 0, estimated  to 13, extracted
 Hold buffers added                   1,023           1,845
 Cells resized / moved                212 / 0         1,055 / 24
 Nets routed again                    2,442           5,850
@@ -55,7 +55,7 @@ Router markers                       0               0
 Step's hold at FF (25 ps uncert.)    +5.9 ps         +7.6 ps
 Sign-off hold at FF (10 ps uncert.)  not run         +24.0 ps
 Sign-off setup at SS                 not run         +59.7 ps
-===================================  ==============  ==============
+===================================  ==============  =================
 
 With 15 ps more uncertainty, +7.6 ps in the step stands for +22.6 ps at the
 real uncertainty, and sign-off read +24.0 ps. The step's extraction has no
