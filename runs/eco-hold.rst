@@ -47,7 +47,7 @@ uncertainty), ``signoff run signoff/lre_eco.toml --only slack,electrical``:
 ===================================  ==============  =================
 Figure                               eco-repair      eco-hold
 ===================================  ==============  =================
-Repair                               to 0, estimated  to 13, extracted
+Repair aim (ps), wires               0, estimated    13, extracted
 Hold buffers added                   1,023           1,845
 Cells resized / moved                212 / 0         1,055 / 24
 Nets routed again                    2,442           5,850
