@@ -9,7 +9,7 @@ added three more cases (R11 to R13). The changes that followed (two input
 registers, the walker's credit, the pair rules, the crossing's wait after a
 core reset) were reviewed again in the same way, which gave R14 to R23. The
 plan of the 1.25 GHz speed grade was reviewed in the same way and gave SG1 to
-SG3. Each row gives the failing case as it was
+SG3, and the plan of the hold work of release 1.2 gave HR1 to HR5. Each row gives the failing case as it was
 shown, its severity, what changed, and the test or run that covers it. Bench
 runs are named by their plusargs.
 
@@ -202,7 +202,7 @@ runs are named by their plusargs.
        frozen RTL (runs grade-1 and grade-hold).
      - the ``equiv`` and ``rtl`` checks of ``lre_1250``, and
        ``make check-release-def`` (the final DEF of ``lre`` byte for byte that
-       of release 1.0)
+       of release 1.0, and of release 1.2 since the hold work changed it)
    * - SG3
      - Two setup gains spend the same hold margin at the header SRAMs' data
        pins. One removes the hold buffers on the stem of the worst path, from
@@ -220,3 +220,66 @@ runs are named by their plusargs.
      - run grade-hold: no hold buffer on a header register's stem, and
        +63.0 ps of setup at SS and +21.5 ps of hold at FF at the header SRAM
        data pins (``scripts/header_stems.tcl`` and sign-off's endpoint table)
+   * - HR1
+     - Nothing checked the +10 ps hold floor. Sign-off passes hold at 0, and
+       +10.7 ps was read off its report. The ECO repaired hold only below
+       0 ps, to 0 ps, with the constraints read before extraction, so an
+       endpoint that the kit update moved from +12 to +8 ps at FF would be
+       neither repaired nor reported. On release 1.2's layout the ECO's old
+       reading was +3.3 ps at FF.
+     - requirement silently eased
+     - A goal on ``hold_slack_ns`` (at least 10 ps) in the limits of every
+       level. The ECO ends with the flow's last hold step: extraction with
+       the kit update's rules, each mode read again on the extracted tree,
+       repair at FF to 13 ps, and only the touched nets routed again.
+     - the ``goals`` check of all three levels (run signoff-5), and run
+       eco-hold (a forced miss of 8.6 ps: 1,845 buffers, sign-off +24.0 ps,
+       slack and electrical pass)
+   * - HR2
+     - Repair per mode does not remove the scan-link padding. SDFHx1's scan
+       input has an unconditional hold arc, so func times every link into a
+       scan input too, and a 15 ps margin still gave 6,172 buffers.
+     - misleading aim, a wasted layout
+     - A census times every hold buffer's endpoints in func and shift,
+       without their buffers and at zero skew, and separates the scan-enable
+       tree. The links' skew is removed at its source by the chain order
+       (HR4), and the aim is no more than 6,000 buffers.
+     - run hold-census (``make hold-census``) before and after, and run
+       hold-recovery: 8,707 to 2,980 buffers
+   * - HR3
+     - Shared scripts could change the released levels unseen. The grade
+       includes the frozen block's settings and hooks, so a change of margin
+       or stitching for ``lre`` would rebuild it, and nothing compared it
+       with release 1.1.
+     - blocks sign-off, costs grade iterations
+     - Every setting that the hold work changed is pinned in
+       ``flow/lre_1250.mk`` to release 1.1's value, and a checksum of release
+       1.1's final DEF is checked. ``lre``'s checksum is release 1.2's.
+     - ``make check-release-def`` on both levels in ``make signoff`` (the
+       grade rebuilt to release 1.1's DEF after every change to the shared
+       scripts)
+   * - HR4
+     - Ordering the chains within the tree's leaves needs a tree that does not
+       exist when they are stitched. Stitching again after the tree would
+       leave the shift simulation, the chain checks and equivalence on chains
+       that the layout no longer has, and in the grade would put scan loads
+       back on the header stems.
+     - misleading check
+     - The chains are stitched once, after global placement, in order of the
+       clock gate that drives each flop and then by place. No later step
+       stitches, so every check reads the final chains. The grade keeps the
+       order by place.
+     - the shift simulation on the placed netlist (17 chains, 0 wrong), the
+       chain checks of ``make check-floorplan``, and the grade's DEF equal to
+       release 1.1's
+   * - HR5
+     - The kit's delay cells HB1xp67 to HB4xp67 fall under the ``*xp*``
+       dont-use pattern, so repair could only chain buffers.
+     - costs an iteration
+     - A level setting (``LRE_HOLD_CELLS``) admits the HB cells for hold
+       repair alone, after setup repair, at the tree and in the last hold
+       step. ``lre`` uses it. The flow's final stage sets no dont-use list,
+       so the grade's last hold step had already put in two HB1xp67 cells in
+       release 1.1.
+     - routed trial in run hold-recovery (att2: 3,233 delay cells, router
+       with 0 violations), and the census after

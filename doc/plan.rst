@@ -482,17 +482,65 @@ Hold margin
 
 The chip places eight engines and times them flat. As margin for that, chip
 integration requires sign-off hold at FF of at least +10 ps at every endpoint
-of the block.
+of the block, in both modes, beyond the 10 ps hold uncertainty. The sign-off
+limits of every level carry it as a goal on ``hold_slack_ns``, which is the
+worst hold over both modes and the three corners.
 
-Hold repair works on the flow's own parasitics (placement estimates after the
-tree, global-route estimates after global routing), and the extracted layout
-reads the short paths lower. With a repair margin of 15 ps the worst sign-off
-endpoint came out at +6.4 ps (run signoff-2, an input bit of the header window
-into the ingress register), 8.6 ps under the margin. A margin of 10 + 8.6 ps
-would be just enough, so we give repair 22 ps (``HOLD_SLACK_MARGIN``) and keep
-about 3 ps for a gap that grows with longer strings of hold buffers. Run
-hold-22 gave +10.7 ps at FF, so the gap did grow, to 11.3 ps. The extra
-2,535 hold buffers cost 384 um2, and setup at SS went from +80.7 to +81.1 ps.
+Every flop is a scan flop, and the scan input's hold arc of SDFHx1 holds in
+every mode, so each link from one flop's QN to the next flop's SI is timed in
+func as well as in shift. Such a link needs hold delay only where the two
+flops sit behind different clock gates, on different branches of the tree.
+The chains are therefore stitched, after global placement, in order of the
+clock gate that drives each flop and then by place (``LRE_STITCH_ORDER``).
+Of the 7,651 links, 98 join two gates, and the mean link skew at FF is 1.2 ps
+(2,013 links and 3.8 ps with chains by place alone). No later step stitches
+again, so the shift simulation, the chain checks and equivalence read the
+chains of the final layout.
+
+Hold is repaired in two places:
+
+* At the clock tree, on the flow's own estimates, to 13 ps. The kit's delay
+  cells HB1xp67 to HB4xp67 serve this repair alone, after setup repair
+  (``LRE_HOLD_CELLS``), since they give up to twice a buffer's delay for the
+  same area.
+* On the routed layout, as the last step of the flow (``flow/final_hold.tcl``).
+  The wires are extracted in OpenROAD from the layout's DEF with the kit's
+  rules and cut resistance, func and shift are read in turn with their own
+  constraints, and every endpoint under 13 ps at FF gets hold delay. Only the
+  nets of new cells are routed again.
+
+Global route repairs setup alone, because its hold repair padded each endpoint
+that it took up with four to six buffers. The last step takes about one cell
+an endpoint.
+
+The last step must read hold as sign-off does. The flow's constraints leave
+``scan_en`` free, and they read some register inputs 3 ps over func, so the
+step times each mode. The router's own extraction read the SRAM data pins up
+to 5.4 ps over sign-off's extractor, so the step extracts in OpenROAD. Both
+were found when sign-off read +9.9 ps where the step had left 12.9 ps. Now
+sign-off reads the step's result within 0.1 ps, and the 3 ps over the
+chip's 10 ps are kept in hand (run hold-recovery).
+
+Release 1.0 repaired every endpoint to 22 ps instead, for the west header
+inputs, which the flow's estimate read up to 11 ps over the extracted layout.
+That margin padded every other endpoint as well. Its census (run hold-census)
+found that of 8,707 hold buffers, 4,382 served endpoints that meet +10 ps
+without them, and 7,963 once skew is taken out. Release 1.2's figures:
+
+====================================  ===============  ===============
+Figure                                release 1.0      release 1.2
+====================================  ===============  ===============
+Hold buffers and delay cells          8,707            2,980
+Their area                            678.7 um2        181.2 um2
+Logic cells, routed                   42,764           37,435
+Standard-cell area                    6,271.1 um2      5,832.3 um2
+Setup, func SS                        +81.1 ps         +96.8 ps
+Hold, worst at FF                     +10.7 ps         +12.6 ps
+====================================  ===============  ===============
+
+Setup repair aims at 75 ps (``SETUP_SLACK_MARGIN``), so that the block keeps
++75 ps at sign-off for the kit update's ECO whatever the placement does. With
+50 ps one layout came to +71.6 ps on the copy counter.
 
 Flat timing across a hierarchy does not apply: the block is one level, laid
 out flat, and sign-off times it whole.
@@ -544,6 +592,16 @@ testbench is unchanged and runs at ``+period_ns=0.8``. Should the grade need a
 restructure inside a pipeline stage, it goes behind a define that only the
 grade's design file sets. Every check then reads the same variant, and ``lre``
 rebuilds unchanged.
+
+The grade includes the layout settings of ``lre``, and every setting that the
+hold work of release 1.2 changed (repair margins, chain order, delay cells,
+global route's hold repair, the last step's modes and extraction) is pinned in
+``flow/lre_1250.mk`` to release 1.1's value. ``make signoff`` checks that the
+grade rebuilds to release 1.1's final DEF byte for byte, and that ``lre``
+rebuilds to release 1.2's (release 1.0's checksum stays in runs/ as a record).
+The flow's final stage, where the grade's last hold step runs, sets no
+dont-use list, and in release 1.1 that step put two HB1xp67 cells in, which routed with no
+marker and are the delay cells that ``lre`` now uses.
 
 Budgets
 -------
