@@ -241,12 +241,14 @@ signoff: gds placed-netlist $(ECO_OUT)/final.gds
 # sign-off power run of its own. The census is build/$(LEVEL)/census/census.rst.
 CENSUS_DIR = $(CURDIR)/build/$(LEVEL)/census
 CENSUS_SIGNOFF = build/$(LEVEL)/census/signoff
+CENSUS_LEFS = $(ECO_LEFS) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 hold-census: gds
 	mkdir -p $(CENSUS_DIR)
 	signoff run signoff/$(LEVEL).toml --only power --out $(CENSUS_SIGNOFF)
 	for mode in func shift; do \
 	  LRE_DB=$(LAYOUT_DIR)/final.odb LRE_RULES=$(LEVEL_RULES) LRE_SDC=$(CURDIR)/$(SDC_FILE) LRE_MODE=$$mode \
+	    LRE_EXTRACTOR=$(ECO_EXTRACTOR) LRE_LEFS='$(CENSUS_LEFS)' LRE_RC=$(LEVEL_SET_RC) \
 	    LRE_OUT=$(CENSUS_DIR) $(ROUTER) -threads $(NUM_CORES) -exit scripts/hold_census.tcl \
 	    > $(CENSUS_DIR)/$$mode.log 2>&1 || { tail -20 $(CENSUS_DIR)/$$mode.log; exit 1; }; \
 	  grep "^census" $(CENSUS_DIR)/$$mode.log; \

@@ -109,12 +109,19 @@ read_db $db_file
 set block [ord::get_db_block]
 step "libraries and database read"
 
-# Parasitics. The routed wires are extracted with the level's rules; the timer sees
-# them once the SPEF is written and read back.
+# Parasitics. The routed wires are extracted with the level's rules, in OpenROAD from
+# the layout's DEF where LRE_EXTRACTOR names it (as the flow's last hold repair does),
+# and the timer sees them once the SPEF is read back.
+source [file join [file dirname [file normalize [info script]]] .. flow routed_repair.tcl]
+set extraction [dict create]
+if {[info exists ::env(LRE_EXTRACTOR)] && $::env(LRE_EXTRACTOR) ne ""} {
+  dict set extraction extractor $::env(LRE_EXTRACTOR)
+  dict set extraction lefs [need_env LRE_LEFS]
+  dict set extraction rc [need_file [need_env LRE_RC] "RC table"]
+}
 set spef_file [file join $session_dir extracted.spef]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules_file
-write_spef $spef_file
+extract_to_spef $rules_file $spef_file $extraction
 read_spef $spef_file
 step "parasitics extracted and read"
 
