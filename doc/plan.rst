@@ -524,8 +524,8 @@ chip's 10 ps are kept in hand (run hold-recovery).
 Release 1.0 repaired every endpoint to 22 ps instead, for the west header
 inputs, which the flow's estimate read up to 11 ps over the extracted layout.
 That margin padded every other endpoint as well. Its census (run hold-census)
-found that of 8,707 hold buffers, 4,382 served endpoints that meet +10 ps
-without them, and 7,963 once skew is taken out. Release 1.2's figures:
+found that of 8,707 hold buffers, 4,226 served endpoints that meet +10 ps
+without them, and 7,886 once skew is taken out. Release 1.2's figures:
 
 ====================================  ===============  ===============
 Figure                                release 1.0      release 1.2

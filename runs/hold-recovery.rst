@@ -5,8 +5,8 @@ hold-recovery: hold buffers of lre, 8,707 to 2,980
 Release 1.0's ``lre`` carries 8,707 hold buffers (678.7 um2 of its 6,271 um2
 of standard cells), because the flow repairs every endpoint to 22 ps at FF for
 a gap that was measured on the west header inputs alone. The census of that
-layout (run hold-census) found that 7,963 of them serve endpoints that meet
-+10 ps without them once skew is taken out, and 4,382 without any change of
+layout (run hold-census) found that 7,886 of them serve endpoints that meet
++10 ps without them once skew is taken out, and 4,226 without any change of
 skew. Most sit on scan links: 5,597 buffers serve only scan inputs, whose
 links see up to 24 ps of skew where a chain joins flops behind two clock
 gates.
