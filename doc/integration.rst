@@ -8,8 +8,9 @@ integration needs to place, feed and time it. The ports and registers are in
 the interface description, and the block's own plan is in the specification.
 Two levels are handed off: ``lre`` is the frozen block and ``lre_eco`` the same
 layout re-closed on the late kit update. Figures below come from the whole
-sign-off run signoff-3 of both levels, from a clean checkout. The two levels
-share one layout, since the ECO changed no cell (its record is eco-2). The
+sign-off run signoff-5 of both levels, from a clean checkout, on release 1.2's
+layout, whose hold repair was reworked (specification, Clock, Hold margin).
+The two levels share one layout, since the ECO changed no cell. The
 speed grade ``lre_1250`` has a layout of its own and is described in the last
 section.
 
@@ -38,8 +39,8 @@ lre_func.sdc, _shift    resolved constraints of each mode, with no reference
 
 ``make views`` also checks every timing view against the block's own timing at
 its corner, through a top that instantiates ``lre`` once (specification,
-Clock, Timing views). Every figure of both levels agreed within 0.6 ps, against
-a tolerance of 2 ps. The timing views carry no port drivers, so the chip's own
+Clock, Timing views). Every figure of both levels agreed within 0.5 ps, against
+a tolerance of 2 ps (48 figures a level, run signoff-5). The timing views carry no port drivers, so the chip's own
 drivers count once.
 
 Placement and routing over the block
@@ -66,13 +67,18 @@ Power and IR drop
 =================
 
 =================================  =================  ===================
-Figure                             lre (signoff-3)    lre_eco (signoff-3)
+Figure                             lre (signoff-5)    lre_eco (signoff-5)
 =================================  =================  ===================
-Power on the workload, TT          29.83 mW           29.87 mW
+Power on the workload, TT          29.82 mW           29.86 mW
 of which the nine SRAMs            25.06 mW           25.06 mW
-Static IR drop, VDD                1.28%              1.28%
-Static IR drop, VSS                1.05%              1.05%
+of which the clock tree            1.69 mW            1.71 mW
+Static IR drop, VDD                1.33%              1.33%
+Static IR drop, VSS                1.04%              1.04%
 =================================  =================  ===================
+
+The logic and clock take the other 4.8 mW. Release 1.0's layout took 6.8 uW
+more of it, with 5,727 more hold buffers and a smaller clock tree (run
+hold-census).
 
 The SRAMs count as the specification gives them (3.0 mW for each 256x128 and
 2.0 mW for each 64x256), since their views have typical timing only and a
@@ -80,7 +86,7 @@ placeholder power. The drop was computed with ideal supplies at one point on
 the block's M9 straps under each bump of the chip's array (50 um pitch, rails
 alternating, 14 points on VDD and 16 on VSS). It is the block's own share of
 the 2% limit, so about 0.7% of the supply remains for the chip's grid above
-M9, its bumps and package. The power comes from a run without cell delays, so
+M9, its bumps and package (1.28% and 1.05% in release 1.0). The power comes from a run without cell delays, so
 glitch power is not included.
 
 The drop depends on where the bumps fall over the block, so every engine must
@@ -105,15 +111,17 @@ between early and late with the 5% OCV, at each corner.
 =====  ============  ===========================  ===========================
 Level  Corner        core_clk (7,564 flops)       reg_clk (87 flops)
 =====  ============  ===========================  ===========================
-lre    SS            262.6 ps (253.4 to 276.1)    145.4 ps (143.7 to 148.9)
-lre    TT            191.9 ps (182.4 to 204.9)    103.6 ps (101.6 to 107.2)
-lre    FF            152.1 ps (142.4 to 165.7)    80.4 ps (77.9 to 84.1)
+lre    SS            267.5 ps (253.3 to 285.7)    144.4 ps (142.1 to 148.2)
+lre    TT            196.7 ps (183.2 to 215.5)    103.2 ps (101.9 to 106.7)
+lre    FF            156.7 ps (142.2 to 176.1)    80.2 ps (78.7 to 83.7)
 =====  ============  ===========================  ===========================
 
 Each entry is the mean arrival, with the earliest and latest flop in
-parentheses. With the kit update's capacitance the ECO level's means are 1.0
-to 3.4 ps later (core_clk 264.5, 193.2 and 153.1 ps, reg_clk 148.8, 105.9 and
-81.9 ps at SS, TT and FF). The SRAM clock pins hang on the register tree and
+parentheses, timed on sign-off's parasitics of run signoff-5. With the kit
+update's capacitance the ECO level's means are 0.8 to 3.2 ps later (core_clk
+269.3, 197.9 and 157.5 ps, reg_clk 147.6, 105.2 and 81.6 ps at SS, TT and
+FF). Release 1.0's means were 4.9 ps (SS) to 4.6 ps (FF) earlier on core_clk,
+within 1 ps on reg_clk. The SRAM clock pins hang on the register tree and
 arrive within 30 ps of the mean, which a check in the flow holds.
 
 Timing budgets and hold margin
@@ -136,16 +144,21 @@ least 10 ps of hold at every endpoint of the block at FF (specification, Clock,
 Hold margin). At its ports, with the minimum delays of 0, the block keeps:
 
 =========  =================  ===================  ===================
-Ports      lre (signoff-3)    lre_eco (signoff-3)  Worst endpoint
+Ports      lre (signoff-5)    lre_eco (signoff-5)  Worst endpoint
 =========  =================  ===================  ===================
-inputs     +10.7 ps           +12.0 ps             hdr_window[21]
-outputs    +43.5 ps           +43.3 ps             copy0_header[156]
+inputs     +12.6 ps           +13.1 ps or more     hdr_window[166]
+outputs    +36.6 ps           +36.6 ps             scan_out[3]
 =========  =================  ===================  ===================
 
-These are the worst hold slacks at FF.
+These are the worst hold slacks at FF, in either mode. Inside ``lre_eco`` the
+worst is +13.1 ps at a scan input, so its inputs keep at least that. Inside
+the block every endpoint keeps at least the figure of the inputs. The flow's
+last hold repair aims at 13 ps on wires extracted as sign-off extracts them,
+and the block holds 2,980 hold buffers and delay cells (8,707 in release 1.0).
 
-At SS the worst setup slack is +81.1 ps inside the block, +104.0 ps at the
-header inputs and +174.9 ps at the functional outputs (``hdr_ready``).
+At SS the worst setup slack is +96.8 ps (+87.2 ps for ``lre_eco``), at
+``scan_out[8]``, which keeps the copy outputs' budget in func, and +104.9 ps
+inside the block.
 
 Scan
 ====
@@ -215,23 +228,28 @@ from a clean checkout. Its layout uses SLVT cells, which ``lre`` does not, and
 its extraction carries the kit update's capacitance.
 
 =========================================  ====================  ====================
-Figure                                     lre (signoff-3)       lre_1250 (signoff-4)
+Figure                                     lre (signoff-5)       lre_1250 (signoff-4)
 =========================================  ====================  ====================
-Power on the workload, TT                  29.83 mW              33.95 mW
+Power on the workload, TT                  29.82 mW              33.95 mW
 of which the nine SRAMs                    25.06 mW              28.49 mW
-Static IR drop, VDD                        1.28%                 1.51%
-Static IR drop, VSS                        1.05%                 1.16%
+Static IR drop, VDD                        1.33%                 1.51%
+Static IR drop, VSS                        1.04%                 1.16%
 Share of the 2% left for the chip          about 0.7%            about 0.5%
-Hold at FF, inputs (worst)                 +10.7 ps              +12.8 ps
-Hold at FF, functional outputs (worst)     +43.5 ps              +42.4 ps
-Setup at SS, header inputs                 +104.0 ps             +68.5 ps
-Setup at SS, functional outputs            +174.9 ps             +124.5 ps
+Hold at FF, inputs (worst)                 +12.6 ps              +12.8 ps
+Hold at FF, functional outputs (worst)     +36.6 ps or more      +42.4 ps
+Setup at SS, header inputs                 +133.5 ps             +68.5 ps
+Setup at SS, functional outputs            +147.3 ps             +124.5 ps
 SLVT share of the standard cells           0%                    8.5% (3,670)
-Logic cells, routed                        42,764                43,223
+Logic cells, routed                        37,435                43,223
 =========================================  ====================  ====================
 
-The worst input for hold is ``hdr_window[19]`` into the ingress spare
-register, and the worst output is ``copy0_header[256]``. The setup figures are
+The grade's worst input for hold is ``hdr_window[19]`` into the ingress spare
+register, and its worst functional output is ``copy0_header[256]``. For
+``lre`` sign-off's worst output is ``scan_out[3]``, so the functional outputs
+keep at least its +36.6 ps, and its setup figures at the header inputs and the
+functional outputs were read on sign-off's parasitics in a timing session of
+the project's own. The grade keeps release 1.1's hold flow and its 8,539 hold
+buffers (specification, Speed grade 1.25 GHz). The setup figures are
 against the grade's own budgets (360.8 ps in, 400.48 ps out). The power is
 higher mainly because the SRAMs count at 800 ps, and the drop grows with it, so
 the chip keeps about 0.5% of the supply for its own grid, bumps and package
@@ -248,7 +266,7 @@ TT      193.7 ps (185.6 to 201.1)    109.8 ps (107.7 to 114.3)
 FF      153.6 ps (144.1 to 161.8)    84.5 ps (82.2 to 88.7)
 ======  ===========================  ===========================
 
-The core_clk means are 1.5 to 2.4 ps later than those of ``lre``, and the
-reg_clk means 4.1 to 9.5 ps later, since the register tree was built anew on
-the updated kit. A chip that takes this grade closes its timing with the
+The core_clk means are 2.5 to 3.1 ps earlier than those of ``lre`` in
+release 1.2, and the reg_clk means 4.3 to 10.5 ps later, since the register
+tree was built anew on the updated kit. A chip that takes this grade closes its timing with the
 grade's own views.
