@@ -474,7 +474,7 @@ its own leaf buffer within 3 um of the pin. A check after the tree stops the
 flow if an SRAM shares its buffer, sits more than 15 um from it or is clocked
 more than 30 ps from the mean register arrival. The port registers on the west
 and east edges are held within 5% of the period (or 30 ps) of the mean
-arrival by sign-off, and come within 13.5 ps (run signoff-3). The constraints set no clock-path
+arrival by sign-off, and come within 19.5 ps (run signoff-5; 13.5 ps in release 1.0). The constraints set no clock-path
 slew limit, so the project has no clock slew check of its own.
 
 Hold margin

@@ -43,7 +43,29 @@ Run                         Stage reached                WNS           TNS  Hold
 ``signoff-4`` (lre_1250)    GDS, whole sign-off, PASS    +63.0         0    +12.8 (FF)    137       0      19,464 (56%)
 ``release-1.1`` (lre_1250)  GDS, whole sign-off and      +63.0         0    +12.8 (FF)    137       0      19,464 (56%)
                             release, PASS
+``hold-recovery`` att1      GDS, sign-off slack run      +90.6         0    +12.2 (FF)    63        0      19,118 (55%)
+``hold-recovery`` att2      GDS, sign-off slack run      +93.0         0    +11.9 (FF)    58        0      19,044 (54%)
+``hold-recovery`` att3      GDS, sign-off slack run      +92.5         0    +11.9 (FF)    56        0      19,032 (54%)
+``hold-recovery`` att4      GDS, slack run, FAIL         +71.6         0    +10.4 (FF)    56        0      18,892 (54%)
+                            (electrical)
+``hold-recovery`` att5      GDS, slack run, FAIL         +103.2        0    +10.9 (FF)    51        0      18,979 (54%)
+                            (electrical)
+``hold-recovery`` att6      GDS, sign-off slack run      +102.0        0    +9.9 (FF)     47        0      18,944 (54%)
+``hold-recovery`` att7      GDS, sign-off slack run      +96.6         0    +9.9 (FF)     47        0      19,052 (54%)
+``hold-recovery`` att8      GDS, sign-off slack run      +96.8         0    +12.6 (FF)    47        0      18,962 (54%)
+``eco-hold``                ECO stage on a forced hold   +59.7         0    +24.0 (FF)    \-        0      \-
+                            miss, slack run
+``signoff-5`` (lre)         GDS, whole sign-off, PASS    +96.8         0    +12.6 (FF)    47        0      18,962 (54%)
+``signoff-5`` (lre_eco)     ECO GDS, whole sign-off,     +87.2         0    +13.1 (FF)    \-        0      18,962 (54%)
+                            OPEN (frozen)
+``signoff-5`` (lre_1250)    GDS, whole sign-off, PASS    +63.0         0    +12.8 (FF)    137       0      19,464 (56%)
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
+
+The ``hold-recovery`` layouts rebuilt ``lre`` from the floorplan on the way
+from release 1.0's 8,707 hold buffers to 2,980, and are described in one
+record, with the census of ``hold-census``. ``signoff-5`` rebuilt all three
+levels from a clean checkout of commit 5629709, with ``lre`` at att8's layout
+and the grade equal to release 1.1.
 
 ``signoff-4`` rebuilt all three levels from a clean checkout of commit
 a09b217, with ``lre`` and ``lre_eco`` equal to release 1.0, and

@@ -7,20 +7,20 @@ lre,bench_first_copy_latency_max,11
 lre,bench_first_copy_latency_min,11
 lre,bench_stream_end_ns,18536.7
 lre,bench_stream_start_ns,17510
-lre,cell_area_um2,6271.08
+lre,cell_area_um2,5832.35
 lre,core_area_um2,35015.3
 lre,die_area_um2,36657.6
 lre,excepted_endpoints,340
 lre,exceptions,13
 lre,first_copy_latency_spread,0
-lre,hold_slack_ns,0.01072
+lre,hold_slack_ns,0.012642
 lre,max_delays_ns,0.909
 lre,period_ns,0.909
-lre,power_mw,29.8305
-lre,setup_slack_ns,0.081055
+lre,power_mw,29.8237
+lre,setup_slack_ns,0.096847
 lre,synth_cells,29364
 lre,timed_endpoints,36259
-lre,wire_length_um,476964
+lre,wire_length_um,476490
 lre_1250,bench_access_first_copy_latency_max,12
 lre_1250,bench_access_first_copy_latency_min,11
 lre_1250,bench_copy_rate,2
@@ -51,17 +51,17 @@ lre_eco,bench_first_copy_latency_max,11
 lre_eco,bench_first_copy_latency_min,11
 lre_eco,bench_stream_end_ns,18536.7
 lre_eco,bench_stream_start_ns,17510
-lre_eco,cell_area_um2,6271.08
+lre_eco,cell_area_um2,5832.35
 lre_eco,core_area_um2,35015.3
 lre_eco,die_area_um2,36657.6
 lre_eco,excepted_endpoints,340
 lre_eco,exceptions,13
 lre_eco,first_copy_latency_spread,0
-lre_eco,hold_slack_ns,0.01185
+lre_eco,hold_slack_ns,0.013071
 lre_eco,max_delays_ns,0.909
 lre_eco,period_ns,0.909
-lre_eco,power_mw,29.8685
-lre_eco,setup_slack_ns,0.078295
+lre_eco,power_mw,29.8606
+lre_eco,setup_slack_ns,0.087182
 lre_eco,synth_cells,29364
 lre_eco,timed_endpoints,36259
-lre_eco,wire_length_um,476964
+lre_eco,wire_length_um,476490

@@ -8,7 +8,7 @@ labels, TTL, optional local copy with the P2MP label popped) to egress queuing.
 The block is hardened once on ASAP7 at 1.1 GHz, with nine SRAMs under SEC-DED,
 and placed eight times in the chip.
 
-<img src="runs/signoff-3.png" alt="Routed layout of lre" width="300"> <img src="runs/signoff-4-lre_1250.png" alt="Routed layout of lre_1250" width="300">
+<img src="runs/signoff-5.png" alt="Routed layout of lre" width="300"> <img src="runs/signoff-4-lre_1250.png" alt="Routed layout of lre_1250" width="300">
 
 The 1.25 GHz speed grade `lre_1250` (right) is the same RTL in the same
 outline, with every pin in the same place, laid out at 800 ps on the updated
@@ -16,13 +16,12 @@ kit, so the chip can put a faster engine in the same slot.
 
 ## Targets and results
 
-Figures for `lre` and `lre_eco` come from the release run `release-1.0`
-(runs/release-1.0.rst), which rebuilt both levels from a clean checkout of
-commit 04b2483 and gave the same layout and figures as `signoff-3`
-(runs/signoff-3.rst). The run `signoff-4` (runs/signoff-4.rst) rebuilt all
-three levels from a clean checkout of commit a09b217, with the final DEF of
-`lre` byte for byte release 1.0's, and gives the figures of `lre_1250`. A row
-names another run where it has one. Slack is at the slow corner (SS, 0.63 V,
+Figures for `lre` and `lre_eco` come from the release run `release-1.2`
+(runs/release-1.2.rst), which rebuilt all three levels from a clean checkout
+and gave the same layouts and figures as `signoff-5` (runs/signoff-5.rst).
+Those of `lre_1250` come from `signoff-4` (runs/signoff-4.rst), since the
+grade rebuilds byte for byte to release 1.1. A row names another run where it
+has one. Slack is at the slow corner (SS, 0.63 V,
 100 C) in functional mode, hold at the worst corner, with extracted
 parasitics and 5% OCV. The ECO level `lre_eco` shares the layout of `lre`,
 since the ECO changed no cell. `lre_1250` is timed against its own limits at
@@ -30,37 +29,76 @@ since the ECO changed no cell. `lre_1250` is timed against its own limits at
 
 | Target | Limit | `lre` | `lre_eco` | `lre_1250` |
 |---|---|---|---|---|
-| Core clock | 909 ps (800 ps for `lre_1250`), 30 ps setup and 10 ps hold uncertainty | setup +81.1 ps, hold +10.7 ps (FF) | setup +78.3 ps, hold +11.9 ps (FF) | setup +63.0 ps, hold +12.8 ps (FF) |
-| Hold margin for flat chip timing | at least +10 ps at every endpoint at FF | +10.7 ps | +11.9 ps | +12.8 ps |
-| Scan shift | 10 ns both clocks | setup +680.9 ps | setup +674.1 ps | setup +574.5 ps |
-| Header input delay (west) | 410 ps (360.8 ps) | met, +104.0 ps at the inputs | met | met, +68.5 ps at the inputs |
-| Copy output delay (east) | 455 ps (400.48 ps) | met, +174.9 ps at the functional outputs | met | met, +124.5 ps at the functional outputs |
+| Core clock | 909 ps (800 ps for `lre_1250`), 30 ps setup and 10 ps hold uncertainty | setup +96.8 ps, hold +12.6 ps (FF) | setup +87.2 ps, hold +13.1 ps (FF) | setup +63.0 ps, hold +12.8 ps (FF) |
+| Hold margin for flat chip timing | goal `hold_slack_ns` at least +10 ps, every endpoint, both modes, every corner | +12.6 ps | +13.1 ps | +12.8 ps |
+| Setup kept for the ECO | at least +75 ps at SS in func (release 1.2) | +96.8 ps | +87.2 ps | not set |
+| Hold buffers and delay cells | aim at most 6,000 (release 1.2) | 2,980 (8,707 in release 1.0, run hold-census) | 2,980 | 8,539 |
+| Scan shift | 10 ns both clocks | setup +712.3 ps | setup +707.1 ps | setup +574.5 ps |
+| Header input delay (west) | 410 ps (360.8 ps) | met, +133.5 ps at the inputs | met | met, +68.5 ps at the inputs |
+| Copy output delay (east) | 455 ps (400.48 ps) | met, +147.3 ps at the functional outputs | met | met, +124.5 ps at the functional outputs |
 | Register port | 5 ns both ways | met | met | met |
 | First-copy latency, idle engine | at most 13 cycles, same for every push depth and bud flag; exactly 11 edges for `lre_1250` | 11 cycles (min 11, max 11, spread 0) | 11 | 11 (spread 0) |
 | First-copy latency with a register table access | 12 edges (specification), at most 13 | 12 (`test=access_latency`) | 12 | 12 |
 | Copy rate, groups of four or more copies | 2 copies per cycle | 2.000 | 2.000 | 2.000 |
 | SLVT share | at most 32% of instances | 0% | 0% | 8.5% (3,670 of 43,223) |
-| Static IR drop | at most 2% per rail | VDD 1.28%, VSS 1.05% | VDD 1.28%, VSS 1.05% | VDD 1.51%, VSS 1.16% |
-| Power on the workload, TT | none (SRAMs 3.0 and 2.0 mW, 3.41 and 2.28 mW at 800 ps) | 29.83 mW (SRAMs 25.06) | 29.87 mW | 33.95 mW (SRAMs 28.49) |
+| Static IR drop | at most 2% per rail | VDD 1.33%, VSS 1.04% | VDD 1.33%, VSS 1.04% | VDD 1.51%, VSS 1.16% |
+| Power on the workload, TT | none (SRAMs 3.0 and 2.0 mW, 3.41 and 2.28 mW at 800 ps) | 29.82 mW (SRAMs 25.06, logic and clock 4.82 by the census) | 29.86 mW | 33.95 mW (SRAMs 28.49) |
+| Standard-cell area | none (release 1.2: lower than release 1.0) | 5,832 um2 (6,271 in release 1.0) | 5,832 um2 | 6,335 um2 |
 | Outline (goal at RTL freeze) | die area at most 36,658 um2 | 36,658 um2 | 36,658 um2 | 36,658 um2, every pin as in `lre` (`make check-footprint`) |
-| Utilization | 52% at the start | 51.7% at the floorplan, 55.4% final | same | 51.7% at the floorplan, 55.6% final |
+| Utilization | 52% at the start | 51.7% at the floorplan, 54.2% final | same | 51.7% at the floorplan, 55.6% final |
 | Banned cells of the kit update | under 10% (frozen), none left (ECO, grade) | 0 | 0 | 0 |
-| ECO changes | no macro or pin moved, at most 25% of cells changed | | 0 cells changed (run eco-2) | no ECO level |
-| Port register skew | 5% of the period or 30 ps | 13.5 ps | 13.5 ps | 6.6 ps at SS |
+| ECO changes | no macro or pin moved, at most 25% of cells changed | | 0 cells changed (run signoff-5) | no ECO level |
+| Port register skew | 5% of the period or 30 ps | 19.5 ps (FF), 18.1 ps at SS | 19.5 ps (FF) | 8.1 ps (FF), 6.6 ps at SS |
 | Router markers, DRC, LVS | none | 0, 0 beyond stock, pass | 0, 0 beyond stock, pass | 0, 0 beyond stock, pass |
-| Size | about 50,000 instances (limit 100,000) | 29,364 synthesized; routed 42,764 logic cells and 49,141 instances without fill and decap (hold-22, signoff-3) | same | 29,038 synthesized; routed 43,223 logic cells and 49,600 instances without fill and decap |
+| Size | about 50,000 instances (limit 100,000) | 29,364 synthesized; routed 37,435 logic cells and 43,812 instances without fill and decap | same | 29,038 synthesized; routed 43,223 logic cells and 49,600 instances without fill and decap |
 | Coverage | 90% of lines and branches | 100% lines, 99.0% branches | same | same |
 | Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | same | same |
 | Verdict | | **SIGNOFF PASS** | **SIGNOFF OPEN** (frozen check, `tool:` row) | **SIGNOFF PASS** |
 
 The routed instance counts leave out filler and decap cells and count the
-6,368 tap cells and nine SRAMs. The frozen design signs off at the `lre` level
+6,368 tap cells and nine SRAMs. Standard-cell areas are summed from the LEF
+sizes of the logic cells in each final DEF, taps, fill and decap left out. The
+hold floor row is sign-off's goal on `hold_slack_ns`, the worst hold over both
+modes and the three corners. The frozen design signs off at the `lre` level
 with `SIGNOFF PASS`, and so does the 1.25 GHz grade `lre_1250`. The ECO level
 passes every other check, and its frozen check cannot run, because the ECO
-changes nothing and the command refuses to compare a layout with itself. That
-item stands in signoff/pending with a reason starting `tool:`, the project's
-own comparison (`eco/check_frozen.py`, run by `make eco`) stands in for it, and
-`lre_eco` therefore reads SIGNOFF OPEN: the ECO level is **not signed off**.
+changes nothing on release 1.2's layout (its hold step reads +13.1 ps at FF,
+over its 13 ps aim) and the command refuses to compare a layout with itself.
+That item stands in signoff/pending with a reason starting `tool:`, the
+project's own comparison (`eco/check_frozen.py`, run by `make eco`) stands in
+for it, and `lre_eco` therefore reads SIGNOFF OPEN: the ECO level is **not
+signed off**. On release 1.0's layout, where the ECO's new hold step added 3
+buffers, the command's frozen check did run and passed (run eco-hold).
+
+## Release 1.2
+
+Release 1.2 changes the layout of `lre` only, to meet the
+chip's hold floor with far fewer hold buffers (specification, Clock, Hold
+margin): chains stitched by clock gate, the kit's delay cells for hold repair,
+no hold repair on global-route estimates, a last hold repair in func and shift
+on wires extracted in OpenROAD, and setup repair to 75 ps. The RTL, testbench,
+outline, pins and macro places are release 1.0's. From a fresh clone with an
+empty build folder and an empty HOME, `make signoff SIGNOFF_ARGS=--record`
+rebuilt all three levels and ran the project's checks and the sign-off command
+on each, and `signoff run signoff/lre.toml --release` ran after it
+(runs/release-1.2.rst).
+
+* Signed off: `lre` with `SIGNOFF PASS` in `make signoff` and with
+  `--release`, at every target and goal, the hold floor included (+12.6 ps),
+  and `lre_1250` with `SIGNOFF PASS`, its final DEF byte for byte release
+  1.1's (`make LEVEL=lre_1250 check-release-def`).
+* Open: the ECO level `lre_eco`, `SIGNOFF OPEN` on the frozen check alone.
+* Hold buffers and delay cells of `lre`: 8,707 to 2,980, standard-cell area
+  6,271 to 5,832 um2, setup +81.1 to +96.8 ps, hold +10.7 to +12.6 ps, logic
+  and clock power 4.831 to 4.824 mW on the workload (runs hold-census and
+  hold-recovery). The final DEF of `lre` is checked against release 1.2's
+  checksum from now on, and release 1.0's stays in runs/ as a record.
+* The ECO ends with the same last hold step as the flow, and was tried on a
+  forced hold miss of 8.6 ps (run eco-hold: sign-off hold +24.0 ps, setup
+  +59.7 ps, slack and electrical pass).
+* Views: `make views` rewrote and checked the views of `lre` and `lre_eco`
+  (48 figures a level within 0.5 ps), and the integration notes give their new
+  figures.
 
 ## Release 1.1
 
@@ -135,8 +173,9 @@ tools/README.rst.
 | `make views` | hand-off views of both levels in build/lre/views and build/lre_eco/views (GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF, SDC for func and shift), then the check of the timing views with its bad cases |
 | `make eco` | the kit update on run-time copies and the ECO stage on the routed database, to build/lre_eco |
 | `make check-footprint` | the grade's die and pins against those of `lre` (`check-footprint-case` moves one pin and must fail) |
-| `make check-release-def` | the final DEF of `lre` against release 1.0's checksum |
-| `make signoff` | every stage to GDS of `lre`, the ECO and `lre_1250`, the views, the project's own checks, then the sign-off command on `lre`, `lre_eco` and `lre_1250` (`SIGNOFF_ARGS=--record` or `--release` is passed to it) |
+| `make check-release-def` | the final DEF of `lre` against release 1.2's checksum, and with `LEVEL=lre_1250` the grade's against release 1.1's |
+| `make hold-census` | every hold buffer of the routed layout by the endpoint class that it serves, with hold at FF with and without it in func and shift, and the workload's power by group (`hold-census-case` breaks one line of the power table and must fail) |
+| `make signoff` | every stage to GDS of `lre`, the ECO and `lre_1250`, the views, the project's own checks and the hold census, then the sign-off command on `lre`, `lre_eco` and `lre_1250` (`SIGNOFF_ARGS=--record` or `--release` is passed to it) |
 
 `make signoff` took 50 minutes from a fresh clone with an empty build folder
 and an empty HOME (run signoff-4), and its final DEFs are byte for byte those
@@ -168,10 +207,10 @@ clone of commit a09b217, and in 548 s from one of bf31c5b, with an empty HOME.
 ## Open items
 
 * The ECO level is open on the frozen check (signoff/pending, a fault of the
-  sign-off command on an ECO that changes nothing). The ECO's repair branch
-  (sizing, hold buffers, incremental reroute) ran once, on a hold miss forced
-  by a larger uncertainty (run eco-repair), and not on a real kit change, and
-  sign-off was not run on that layout.
+  sign-off command on an ECO that changes nothing). The ECO's hold step ran on
+  a hold miss forced by a larger uncertainty and was timed by sign-off (run
+  eco-hold), but no real kit change has needed it on release 1.2's layout, and
+  its setup repair branch has run only in the older forced trial (eco-repair).
 * One mutant survives (control 109, the lane 1 reload of the shared
   next-header register). It is equivalent under the rule that the pair holding
   a lane 1 job never starts the next group. That rule is an assertion
@@ -187,7 +226,18 @@ clone of commit a09b217, and in 548 s from one of bf31c5b, with an empty HOME.
 * The grade's hold at FF rests on a last hold repair on extracted wires
   (`flow/final_hold.tcl`), because the flow's own estimate reads the header
   inputs 12 to 16 ps better than the extracted layout. That step aims at
-  13 ps and sign-off read +12.8 ps. The grade keeps about 0.5% of the 2% IR
-  limit for the chip, against about 0.7% for `lre`.
+  13 ps and sign-off read +12.8 ps. It keeps release 1.1's form of the step
+  (the flow's constraints and the router's extraction), which on `lre` read
+  some endpoints up to 5 ps over sign-off, and it runs in the flow's final
+  stage, which sets no dont-use list, so it put in two of the kit's delay
+  cells. The grade keeps about 0.5% of the 2% IR limit for the chip, against
+  about 0.7% for `lre`.
+* The hold buffers of `lre` cost little power: the logic and clock power fell
+  by 6.8 uW (0.14%), since the clock tree of the new placement came out 45
+  cells larger, which was not traced further. `lre`'s last hold step reads
+  setup 26 ps under sign-off, because the router's timer takes OpenROAD's
+  coupling capacitance more pessimistically; the step makes no setup decision.
+* Port register skew of `lre` rose from 13.5 to 19.5 ps (FF; limit 45.5 ps)
+  with the new placement.
 * The mutant survivor 109 and the R16 weakness above hold for the grade too,
   since it is the same RTL and testbench.
