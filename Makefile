@@ -48,7 +48,8 @@ define stage_report
 	done
 endef
 
-.PHONY: floorplan place cts route final gds views signoff early check-floorplan check-floorplan-case hold-census hold-census-case \
+.PHONY: floorplan place cts route final gds views signoff early check-floorplan check-floorplan-case hold-census hold-census-case check-release-footprint \
+  check-release-footprint-case \
   check-targets check-targets-case check-views check-views-case check-views-sdc-case picture power-sources clean-layout
 
 floorplan: synth layout-inputs
@@ -224,7 +225,8 @@ check-footprint-case:
 # or --release to the command.
 SIGNOFF_ARGS =
 OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-shift check-reset-x \
-  check-eco check-eco-case views check-release-def hold-census hold-census-case
+  check-eco check-eco-case views check-release-def check-release-footprint check-release-footprint-case \
+  hold-census hold-census-case
 GRADE_CHECKS = check-placed check-floorplan check-targets check-shift check-reset-x views \
   check-footprint check-footprint-case check-release-def
 
@@ -266,6 +268,24 @@ hold-census-case:
 	  > $(CENSUS_DIR)/case/census.log 2>&1
 	cat $(CENSUS_DIR)/case/census.log
 	grep -q "line 5000: leakage_w is" $(CENSUS_DIR)/case/census.log
+
+# lre keeps release 1.0's die, pins and macro places. The list was written from release
+# 1.0's final DEF by the same script (-write).
+RELEASE_FOOTPRINT = runs/release-1.0.footprint
+FOOTPRINT_RELEASE_CASE = $(LAYOUT_DIR)/footprint_case
+
+check-release-footprint: final
+	tclsh scripts/check_footprint.tcl -release $(RELEASE_FOOTPRINT) $(LAYOUT_DIR)/final.def
+
+# The comparison must fail on a copy of the layout with copy0_valid moved 0.144 um along the edge
+check-release-footprint-case: final
+	mkdir -p $(FOOTPRINT_RELEASE_CASE)
+	awk '/^    - copy0_valid /{pin = 1} pin && /FIXED/{$$5 += 144; pin = 0} {print}' \
+	  $(LAYOUT_DIR)/final.def > $(FOOTPRINT_RELEASE_CASE)/moved_pin.def
+	! tclsh scripts/check_footprint.tcl -release $(RELEASE_FOOTPRINT) $(FOOTPRINT_RELEASE_CASE)/moved_pin.def \
+	  > $(FOOTPRINT_RELEASE_CASE)/moved_pin.log
+	cat $(FOOTPRINT_RELEASE_CASE)/moved_pin.log
+	grep -q "^FAIL  1 of .* pins changed" $(FOOTPRINT_RELEASE_CASE)/moved_pin.log
 
 # Each level rebuilds to its last release's final DEF, byte for byte
 ifeq ($(LEVEL),lre)
