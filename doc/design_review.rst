@@ -233,7 +233,7 @@ runs are named by their plusargs.
        the kit update's rules, each mode read again on the extracted tree,
        repair at FF to 13 ps, and only the touched nets routed again.
      - the ``goals`` check of all three levels (run signoff-5), and run
-       eco-hold (a forced miss of 8.6 ps: 1,845 buffers, sign-off +24.0 ps,
+       eco-hold (a forced miss of 8.6 ps: 2,268 buffers, sign-off +27.0 ps,
        slack and electrical pass)
    * - HR2
      - Repair per mode does not remove the scan-link padding. SDFHx1's scan

@@ -53,7 +53,7 @@ Run                         Stage reached                WNS           TNS  Hold
 ``hold-recovery`` att6      GDS, sign-off slack run      +102.0        0    +9.9 (FF)     47        0      18,944 (54%)
 ``hold-recovery`` att7      GDS, sign-off slack run      +96.6         0    +9.9 (FF)     47        0      19,052 (54%)
 ``hold-recovery`` att8      GDS, sign-off slack run      +96.8         0    +12.6 (FF)    47        0      18,962 (54%)
-``eco-hold``                ECO stage on a forced hold   +59.7         0    +24.0 (FF)    \-        0      \-
+``eco-hold``                ECO stage on a forced hold   +59.8         0    +27.0 (FF)    \-        0      \-
                             miss, slack run
 ``signoff-5`` (lre)         GDS, whole sign-off, PASS    +96.8         0    +12.6 (FF)    47        0      18,962 (54%)
 ``signoff-5`` (lre_eco)     ECO GDS, whole sign-off,     +87.2         0    +13.1 (FF)    \-        0      18,962 (54%)

@@ -67,7 +67,7 @@ over its 13 ps aim) and the command refuses to compare a layout with itself.
 That item stands in signoff/pending with a reason starting `tool:`, the
 project's own comparison (`eco/check_frozen.py`, run by `make eco`) stands in
 for it, and `lre_eco` therefore reads SIGNOFF OPEN: the ECO level is **not
-signed off**. On release 1.0's layout, where the ECO's new hold step added 3
+signed off**. On release 1.0's layout, where the first form of the ECO's hold step added 3
 buffers, the command's frozen check did run and passed (run eco-hold).
 
 ## Release 1.2
@@ -94,8 +94,8 @@ on each, and `signoff run signoff/lre.toml --release` ran after it
   hold-recovery). The final DEF of `lre` is checked against release 1.2's
   checksum from now on, and release 1.0's stays in runs/ as a record.
 * The ECO ends with the same last hold step as the flow, and was tried on a
-  forced hold miss of 8.6 ps (run eco-hold: sign-off hold +24.0 ps, setup
-  +59.7 ps, slack and electrical pass).
+  forced hold miss of 8.6 ps (run eco-hold: sign-off hold +27.0 ps, setup
+  +59.8 ps, slack and electrical pass).
 * Views: `make views` rewrote and checked the views of `lre` and `lre_eco`
   (48 figures a level within 0.5 ps), and the integration notes give their new
   figures.
