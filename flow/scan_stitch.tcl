@@ -16,8 +16,9 @@ if {$order ni {place gate}} {
   utl::error FLW 932 "LRE_STITCH_ORDER is place or gate, not '$order'"
 }
 
-# Clock port behind a clock pin, through buffers, inverters and clock gates
-proc clock_port {iterm} {
+# Clock port behind a clock pin, through buffers, inverters and clock gates, or with
+# AT_GATE the first clock gate on the way
+proc clock_source {iterm {at_gate 0}} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -30,6 +31,9 @@ proc clock_port {iterm} {
       break
     }
     set inst [$driver getInst]
+    if {$at_gate && [string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
     set net "NULL"
     foreach input {CLK A} {
       set pin [$inst findITerm $input]
@@ -38,30 +42,6 @@ proc clock_port {iterm} {
         break
       }
     }
-  }
-  return ""
-}
-
-# Clock gate behind a clock pin, through buffers and inverters, or the clock port of
-# an ungated flop
-proc clock_gate {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set input [$inst findITerm A]
-    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   }
   return ""
 }
@@ -178,13 +158,13 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set clock [clock_port [$inst findITerm CLK]]
+  set clock [clock_source [$inst findITerm CLK]]
   if {![info exists flops($clock)]} {
     utl::error FLW 930 "scan flop [$inst getName] is clocked from '$clock'"
   }
   lassign [$inst getLocation] x y
   lappend flops($clock) [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-    [clock_gate [$inst findITerm CLK]]]
+    [clock_source [$inst findITerm CLK] 1]]
 }
 
 # Strips of equal count from west to east
