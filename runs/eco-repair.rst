@@ -1,6 +1,6 @@
-=================================================
+==================================================
 eco-repair: the ECO's repair branch on a hold miss
-=================================================
+==================================================
 
 The real kit update changes nothing on the frozen layout (run eco-2), so the
 ECO stage's repair branch had never run. This run forced a miss to exercise it

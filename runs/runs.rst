@@ -59,8 +59,15 @@ Run                         Stage reached                WNS           TNS  Hold
 ``signoff-5`` (lre_eco)     ECO GDS, whole sign-off,     +87.2         0    +13.1 (FF)    \-        0      18,962 (54%)
                             OPEN (frozen)
 ``signoff-5`` (lre_1250)    GDS, whole sign-off, PASS    +63.0         0    +12.8 (FF)    137       0      19,464 (56%)
+``release-1.2`` (lre)       GDS, whole sign-off and      +96.8         0    +12.6 (FF)    47        0      18,962 (54%)
+                            release, PASS
+``release-1.2`` (lre_eco)   ECO GDS, whole sign-off,     +87.2         0    +13.1 (FF)    \-        0      18,962 (54%)
+                            OPEN (frozen)
+``release-1.2`` (lre_1250)  GDS, whole sign-off, PASS    +63.0         0    +12.8 (FF)    137       0      19,464 (56%)
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
 
+``release-1.2`` is the release run of commit 162d24b (``make signoff`` and
+``--release`` on ``lre``), with the same layouts and figures as ``signoff-5``.
 The ``hold-recovery`` layouts rebuilt ``lre`` from the floorplan on the way
 from release 1.0's 8,707 hold buffers to 2,980, and are described in one
 record, with the census of ``hold-census``. ``signoff-5`` rebuilt all three

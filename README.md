@@ -34,8 +34,8 @@ since the ECO changed no cell. `lre_1250` is timed against its own limits at
 | Setup kept for the ECO | at least +75 ps at SS in func (release 1.2) | +96.8 ps | +87.2 ps | not set |
 | Hold buffers and delay cells | aim at most 6,000 (release 1.2) | 2,980 (8,707 in release 1.0, run hold-census) | 2,980 | 8,539 |
 | Scan shift | 10 ns both clocks | setup +712.3 ps | setup +707.1 ps | setup +574.5 ps |
-| Header input delay (west) | 410 ps (360.8 ps) | met, +133.5 ps at the inputs | met | met, +68.5 ps at the inputs |
-| Copy output delay (east) | 455 ps (400.48 ps) | met, +147.3 ps at the functional outputs | met | met, +124.5 ps at the functional outputs |
+| Header input delay (west) | 410 ps (360.8 ps) | met, +133.5 ps at the inputs (timed on sign-off's parasitics in a session of the project's own) | met | met, +68.5 ps at the inputs |
+| Copy output delay (east) | 455 ps (400.48 ps) | met, +147.3 ps at the functional outputs (the same) | met | met, +124.5 ps at the functional outputs |
 | Register port | 5 ns both ways | met | met | met |
 | First-copy latency, idle engine | at most 13 cycles, same for every push depth and bud flag; exactly 11 edges for `lre_1250` | 11 cycles (min 11, max 11, spread 0) | 11 | 11 (spread 0) |
 | First-copy latency with a register table access | 12 edges (specification), at most 13 | 12 (`test=access_latency`) | 12 | 12 |
@@ -44,7 +44,7 @@ since the ECO changed no cell. `lre_1250` is timed against its own limits at
 | Static IR drop | at most 2% per rail | VDD 1.33%, VSS 1.04% | VDD 1.33%, VSS 1.04% | VDD 1.51%, VSS 1.16% |
 | Power on the workload, TT | none (SRAMs 3.0 and 2.0 mW, 3.41 and 2.28 mW at 800 ps) | 29.82 mW (SRAMs 25.06, logic and clock 4.82 by the census) | 29.86 mW | 33.95 mW (SRAMs 28.49) |
 | Standard-cell area | none (release 1.2: lower than release 1.0) | 5,832 um2 (6,271 in release 1.0) | 5,832 um2 | 6,335 um2 |
-| Outline (goal at RTL freeze) | die area at most 36,658 um2 | 36,658 um2 | 36,658 um2 | 36,658 um2, every pin as in `lre` (`make check-footprint`) |
+| Outline (goal at RTL freeze) | die area at most 36,658 um2 | 36,658 um2, pins and macros as in release 1.0 (`make check-release-footprint`) | 36,658 um2 | 36,658 um2, every pin as in `lre` (`make check-footprint`) |
 | Utilization | 52% at the start | 51.7% at the floorplan, 54.2% final | same | 51.7% at the floorplan, 55.6% final |
 | Banned cells of the kit update | under 10% (frozen), none left (ECO, grade) | 0 | 0 | 0 |
 | ECO changes | no macro or pin moved, at most 25% of cells changed | | 0 cells changed (run signoff-5) | no ECO level |
@@ -67,13 +67,14 @@ over its 13 ps aim) and the command refuses to compare a layout with itself.
 That item stands in signoff/pending with a reason starting `tool:`, the
 project's own comparison (`eco/check_frozen.py`, run by `make eco`) stands in
 for it, and `lre_eco` therefore reads SIGNOFF OPEN: the ECO level is **not
-signed off**. On release 1.0's layout, where the first form of the ECO's hold step added 3
-buffers, the command's frozen check did run and passed (run eco-hold).
+signed off**. On release 1.0's layout, where the first form of the ECO's
+hold step added 3 buffers, the command's frozen check did run and passed (run
+eco-hold).
 
 ## Release 1.2
 
-Release 1.2 changes the layout of `lre` only, to meet the
-chip's hold floor with far fewer hold buffers (specification, Clock, Hold
+Release 1.2 is commit 162d24b. It changes the layout of `lre` only, to meet
+the chip's hold floor with far fewer hold buffers (specification, Clock, Hold
 margin): chains stitched by clock gate, the kit's delay cells for hold repair,
 no hold repair on global-route estimates, a last hold repair in func and shift
 on wires extracted in OpenROAD, and setup repair to 75 ps. The RTL, testbench,
@@ -174,15 +175,16 @@ tools/README.rst.
 | `make eco` | the kit update on run-time copies and the ECO stage on the routed database, to build/lre_eco |
 | `make check-footprint` | the grade's die and pins against those of `lre` (`check-footprint-case` moves one pin and must fail) |
 | `make check-release-def` | the final DEF of `lre` against release 1.2's checksum, and with `LEVEL=lre_1250` the grade's against release 1.1's |
+| `make check-release-footprint` | the die, pins and macro places of `lre` against release 1.0's, from a list written from its final DEF (`check-release-footprint-case` moves one pin and must fail) |
 | `make hold-census` | every hold buffer of the routed layout by the endpoint class that it serves, with hold at FF with and without it in func and shift, and the workload's power by group (`hold-census-case` breaks one line of the power table and must fail) |
 | `make signoff` | every stage to GDS of `lre`, the ECO and `lre_1250`, the views, the project's own checks and the hold census, then the sign-off command on `lre`, `lre_eco` and `lre_1250` (`SIGNOFF_ARGS=--record` or `--release` is passed to it) |
 
-`make signoff` took 50 minutes from a fresh clone with an empty build folder
-and an empty HOME (run signoff-4), and its final DEFs are byte for byte those
-that the working build made from the same settings. A repeat from a fresh
-clone of commit bf31c5b gave the same DEFs and verdicts in 59 minutes
-(runs/release-1.1.rst). `make ci` passed its 23 steps in 537 s from a fresh
-clone of commit a09b217, and in 548 s from one of bf31c5b, with an empty HOME.
+`make signoff` took 73 minutes from a fresh clone of commit 162d24b with an
+empty build folder and an empty HOME (run release-1.2), and 67 minutes from
+one of 5629709 (run signoff-5). Both gave the same final DEFs, which are byte
+for byte those that the working build made from the same settings. `make ci`
+passed its 23 steps with an empty HOME in 607 s from a fresh clone of commit
+6a27409, and in 777 s from one of 7711b19, which ran beside a sign-off run.
 
 `build/` may be a link to a cache folder. Nothing in it is committed.
 
@@ -195,7 +197,7 @@ clone of commit a09b217, and in 548 s from one of bf31c5b, with an empty HOME.
 | tb/ | the self-checking testbench (twelve runs) |
 | tests/ | the scan shift and four-state reset benches, the push-depth top and pair-rule checker for the testbench, and bad inputs for the project's checks in tests/cases |
 | constraints/ | the SDC for the flow and both sign-off modes, at 909 ps or, for the grade, 800 ps |
-| flow/ | layout settings and hooks: outline, macros, pins, power grid, scan stitching, clock checks, views; the grade's settings (lre_1250.mk), its hold split at the encode trees and its last hold repair |
+| flow/ | layout settings and hooks: outline, macros, pins, power grid, scan stitching, clock checks, the last hold repair on extracted wires, views; the grade's settings (lre_1250.mk) and its hold split at the encode trees |
 | designs/ | the design file of the 1.25 GHz grade (the frozen block's is design.json) |
 | eco/ | the kit update, the ECO stage and its layout comparison |
 | scripts/ | the project's own checks and CI script |
