@@ -124,8 +124,8 @@ func and then shift with each mode's own constraints, at 13 ps again:
     final hold after, func: setup 70.4 ps (slow), hold 12.7 ps (fast), 1 endpoints under the margin
 
 Sign-off read +12.64 ps, 0.06 ps under the step, with setup at +96.8 ps. The
-setup figure of the step is low because the router's timer reads OpenROAD's
-coupling capacitance more pessimistically. It is not used for any decision.
+setup figure of the step, the router's timer on OpenROAD's parasitics, reads
+26 ps low for a reason not traced. It is not used for any decision.
 
 Before and after
 ----------------

@@ -237,8 +237,8 @@ passed its 23 steps with an empty HOME in 607 s from a fresh clone of commit
 * The hold buffers of `lre` cost little power: the logic and clock power fell
   by 6.8 uW (0.14%), since the clock tree of the new placement came out 45
   cells larger, which was not traced further. `lre`'s last hold step reads
-  setup 26 ps under sign-off, because the router's timer takes OpenROAD's
-  coupling capacitance more pessimistically; the step makes no setup decision.
+  setup 26 ps under sign-off when it times OpenROAD's parasitics in the
+  router's timer, for a reason not traced; the step makes no setup decision.
 * Port register skew of `lre` rose from 13.5 to 19.5 ps (FF; limit 45.5 ps)
   with the new placement.
 * The mutant survivor 109 and the R16 weakness above hold for the grade too,
