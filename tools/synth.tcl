@@ -31,8 +31,8 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 # platform.
 set_dont_use {*DFFHQx4* *DFFLQx4* *DFFASRHQN* *SDFH* *SDFL* *DHLx* *DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
 
-# Cells that the kit update bans, listed by its script
-if {[info exists ::env(LRE_GRADE)]} {
+# Cells that the kit update bans, listed by its script, for the levels on the updated kit
+if {[info exists ::env(LRE_GRADE)] || [info exists ::env(LRE_UPDATED_KIT)]} {
   set channel [open $::env(LRE_KIT_DONT_USE)]
   set banned [split [string trim [read $channel]]]
   close $channel
