@@ -3,7 +3,8 @@
 # Levels
 # lre is the frozen 1.1 GHz design and lre_eco its kit-update ECO (eco.mk). lre_1250 is
 # the 1.25 GHz grade of the same RTL, built on the updated kit from synthesis on:
-# make LEVEL=lre_1250 gds.
+# make LEVEL=lre_1250 gds. lre_compact is the 1.1 GHz block in a smaller outline, also
+# on the updated kit.
 LEVEL ?= lre
 KIT_UPDATE = $(CURDIR)/build/eco/kit
 ifeq ($(LEVEL),lre)
@@ -18,8 +19,16 @@ LEVEL_SET_RC = $(KIT_UPDATE)/setRC.tcl
 LEVEL_RULES = $(KIT_UPDATE)/rcx_patterns.rules
 LEVEL_DONT_USE = $(shell cat $(KIT_UPDATE)/dont_use.txt)
 LEVEL_FLOW_ARGS = SET_RC_TCL=$(LEVEL_SET_RC) RCX_RULES=$(LEVEL_RULES)
+else ifeq ($(LEVEL),lre_compact)
+export LRE_UPDATED_KIT = 1
+FLOW_CONFIG = flow/lre_compact.mk
+LEVEL_KIT_FILES = $(addprefix $(KIT_UPDATE)/,dont_use.txt setRC.tcl rcx_patterns.rules)
+LEVEL_SET_RC = $(KIT_UPDATE)/setRC.tcl
+LEVEL_RULES = $(KIT_UPDATE)/rcx_patterns.rules
+LEVEL_DONT_USE = $(shell cat $(KIT_UPDATE)/dont_use.txt)
+LEVEL_FLOW_ARGS = SET_RC_TCL=$(LEVEL_SET_RC) RCX_RULES=$(LEVEL_RULES)
 else
-$(error LEVEL is lre or lre_1250, not $(LEVEL))
+$(error LEVEL is lre, lre_1250 or lre_compact, not $(LEVEL))
 endif
 
 include tools/synth.mk
@@ -48,13 +57,14 @@ define stage_report
 	done
 endef
 
-.PHONY: floorplan place cts route final gds views signoff early check-floorplan check-floorplan-case hold-census hold-census-case check-release-footprint \
+.PHONY: floorplan place cts global-route route final gds views signoff early check-floorplan check-floorplan-case \
+  check-floorplan-compact-case check-pin-order check-pin-order-case hold-census hold-census-case check-release-footprint \
   check-release-footprint-case \
   check-targets check-targets-case check-views check-views-case check-views-sdc-case picture power-sources clean-layout
 
 floorplan: synth layout-inputs
 	$(call layout_stage,2_floorplan,do-1_synth do-floorplan,$(SYNTH_NETLIST) $(FLOW_FILES) \
-	  flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl)
+	  flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/macros_compact.tcl flow/macro_procs.tcl flow/pdn.tcl)
 
 place: floorplan
 	$(call layout_stage,3_place,do-place,$(LAYOUT_RESULTS)/2_floorplan.odb $(FLOW_FILES) flow/scan_stitch.tcl)
@@ -69,6 +79,10 @@ cts: place
 
 route: cts
 	$(call layout_stage,5_route,do-route,$(LAYOUT_RESULTS)/4_cts.odb $(FLOW_FILES) flow/route_pre.tcl)
+
+# Global route alone, to judge a floorplan before detailed routing
+global-route: cts
+	$(ORFS) do-grt
 
 final: route
 	$(call layout_stage,6_final,do-finish,$(LAYOUT_RESULTS)/5_route.odb $(FLOW_FILES) flow/final_pre.tcl flow/final_hold.tcl \
@@ -191,9 +205,53 @@ check-views-case:
 	cat $(VIEWS_DIR)/check/case_SS.rpt
 	grep -q " FAIL$$" $(VIEWS_DIR)/check/case_SS.rpt
 
-# Supply feed points for the IR check, from the floorplan
+# Pins of the placed layout in release 1.0's order and layers along every edge
+check-pin-order: place
+	tclsh scripts/check_pin_order.tcl $(RELEASE_FOOTPRINT) $(LAYOUT_DIR)/placed.def
+
+# The check must fail on the east edge alone for a copy of the placed layout with
+# copy0_desc[10] and copy0_desc[11] swapped in place
+PIN_ORDER_CASE = $(LAYOUT_DIR)/pin_order_case
+
+check-pin-order-case: place
+	mkdir -p $(PIN_ORDER_CASE)
+	awk -v first='copy0_desc[10]' -v second='copy0_desc[11]' ' \
+	  /^PINS /{pins = 1} /^END PINS/{pins = 0} pins && $$1 == "-" {name = $$2} \
+	  pins && $$2 == "FIXED" && (name == first || name == second) { \
+	    if (NR == FNR) place[name] = $$0; else $$0 = place[name == first ? second : first]} \
+	  NR > FNR {print}' $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.def > $(PIN_ORDER_CASE)/swapped.def
+	! tclsh scripts/check_pin_order.tcl $(RELEASE_FOOTPRINT) $(PIN_ORDER_CASE)/swapped.def > $(PIN_ORDER_CASE)/swapped.log
+	cat $(PIN_ORDER_CASE)/swapped.log
+	grep -q "^FAIL  east edge: .*, copy0_desc\[11\] M6 where the release has copy0_desc\[10\] M4$$" $(PIN_ORDER_CASE)/swapped.log
+	test $$(grep -c "^FAIL" $(PIN_ORDER_CASE)/swapped.log) -eq 1
+
+# The compact level's rules must fail on a floorplan that breaks them: the group table
+# facing the branch tables, a walker channel of 8 um, lane 0's stacks standing on lane
+# 1's with 2,400 nets across them, and few cells
+FLOORPLAN_COMPACT_CASE = $(LAYOUT_DIR)/floorplan_compact_case
+
+check-floorplan-compact-case:
+	mkdir -p $(FLOORPLAN_COMPACT_CASE)
+	! tclsh scripts/check_floorplan.tcl tests/cases/floorplan_compact_bad.def tests/cases/floorplan_compact_bad_chains.tsv \
+	  flow/lre_compact.mk > $(FLOORPLAN_COMPACT_CASE)/check.log
+	cat $(FLOORPLAN_COMPACT_CASE)/check.log
+	grep -q "^FAIL  placed utilization" $(FLOORPLAN_COMPACT_CASE)/check.log
+	grep -q "^FAIL  u_group.u_table.u_ram has 10 um clear in front of its pin edge" $(FLOORPLAN_COMPACT_CASE)/check.log
+	grep -q "^FAIL  u_walker.u_branch0.u_ram: 8.01 um to its right" $(FLOORPLAN_COMPACT_CASE)/check.log
+	grep -q "^FAIL  .* nets (supplies left out) have pins west and east" $(FLOORPLAN_COMPACT_CASE)/check.log
+	grep -q "^7 failed$$" $(FLOORPLAN_COMPACT_CASE)/check.log
+
+# Supply feed points for the IR check, from the floorplan. The derivative places the
+# chip's bump array off its centre.
+ifeq ($(LEVEL),lre_compact)
+POWER_TOML = signoff/lre_compact_power.toml
+else
+POWER_TOML = signoff/lre_power.toml
+endif
+BUMP_OFFSET = $(shell sed -n 's/^export LRE_BUMP_OFFSET = //p' $(FLOW_CONFIG))
+
 power-sources: floorplan
-	LRE_DEF=$(LAYOUT_RESULTS)/2_floorplan.def LRE_TOML=signoff/lre_power.toml \
+	LRE_DEF=$(LAYOUT_RESULTS)/2_floorplan.def LRE_TOML=$(POWER_TOML) LRE_BUMP_OFFSET=$(or $(BUMP_OFFSET),0) \
 	  openroad -no_init -exit scripts/power_sources.tcl
 
 early: place
@@ -219,7 +277,7 @@ check-footprint-case:
 	cat $(FOOTPRINT_CASE)/moved_pin.log
 	grep -q "^FAIL  1 of .* pins changed" $(FOOTPRINT_CASE)/moved_pin.log
 
-# Every level from the netlist to GDS, the ECO and the grade included, then the
+# Every level from the netlist to GDS, the ECO, the grade and the derivative included, then the
 # project's own checks and the sign-off command on each level. Each runs even when
 # one before it fails, and any failure fails the target. SIGNOFF_ARGS passes --record
 # or --release to the command.
@@ -229,13 +287,17 @@ OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty chec
   hold-census hold-census-case
 GRADE_CHECKS = check-placed check-floorplan check-targets check-shift check-reset-x views \
   check-footprint check-footprint-case check-release-def
+COMPACT_CHECKS = check-placed check-floorplan check-floorplan-compact-case check-pin-order check-pin-order-case \
+  check-targets check-shift check-reset-x views check-release-def
 
 signoff: gds placed-netlist $(ECO_OUT)/final.gds
 	status=0; \
 	$(MAKE) --no-print-directory LEVEL=lre_1250 gds placed-netlist || status=1; \
+	$(MAKE) --no-print-directory LEVEL=lre_compact gds placed-netlist || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	for check in $(GRADE_CHECKS); do $(MAKE) --no-print-directory LEVEL=lre_1250 $$check || status=1; done; \
-	for level in lre lre_eco lre_1250; do signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; done; \
+	for check in $(COMPACT_CHECKS); do $(MAKE) --no-print-directory LEVEL=lre_compact $$check || status=1; done; \
+	for level in lre lre_eco lre_1250 lre_compact; do signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; done; \
 	exit $$status
 
 # Hold buffers of the routed layout by the endpoints that they serve, with hold at FF
@@ -290,6 +352,8 @@ check-release-footprint-case: final
 # Each level rebuilds to its last release's final DEF, byte for byte
 ifeq ($(LEVEL),lre)
 RELEASE_DEF_SUM = runs/release-1.2.def.sha256
+else ifeq ($(LEVEL),lre_compact)
+RELEASE_DEF_SUM = runs/release-1.3-compact.def.sha256
 else
 RELEASE_DEF_SUM = runs/release-1.1.def.sha256
 endif

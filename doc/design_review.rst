@@ -9,7 +9,8 @@ added three more cases (R11 to R13). The changes that followed (two input
 registers, the walker's credit, the pair rules, the crossing's wait after a
 core reset) were reviewed again in the same way, which gave R14 to R23. The
 plan of the 1.25 GHz speed grade was reviewed in the same way and gave SG1 to
-SG3, and the plan of the hold work of release 1.2 gave HR1 to HR5. Each row gives the failing case as it was
+SG3, the plan of the hold work of release 1.2 gave HR1 to HR5, and the plan
+of the area derivative of release 1.3 gave CD1 to CD5. Each row gives the failing case as it was
 shown, its severity, what changed, and the test or run that covers it. Bench
 runs are named by their plusargs.
 
@@ -283,3 +284,61 @@ runs are named by their plusargs.
        release 1.1.
      - routed trial in run hold-recovery (att2: 3,233 delay cells, router
        with 0 violations), and the census after
+   * - CD1
+     - The die goal ignored the outline script's grid. The script rounds each
+       core side to 2.16 um, and at 65% the width comes to 70.50 steps,
+       rounded up to 153.36 um, so the die is 157.68 x 187.92 = 29,631 um2
+       against a goal of 29,300.
+     - blocks sign-off
+     - The core is fixed at 153.36 x 183.60 um in the level's settings, and
+       the goal is ``die_area_um2`` at most 29,632.
+     - the sign-off goal, and the outline line of the floorplan log
+       (``core 153.36 x 183.60 um (64.2% full), die 157.68 x 187.92 um``)
+   * - CD2
+     - Fewer bumps fall over the smaller die. The 50 um array centred on the
+       block gives 3 x 5 bumps on ``lre`` and 3 x 3 on the compact die, four
+       on one rail. Scaling ``lre``'s 1.04% by the current per ground feed
+       point gives about 2.1%.
+     - blocks the IR check or costs a grid redesign
+     - The level's own placement rule puts the array half a pitch off the
+       die's centre (modulo 100 um): 4 x 4 bumps, eight a rail. The feed
+       points follow from that rule, and sign-off's IR check runs on each
+       trial floorplan.
+     - the IR check on the trial floorplan (run compact-floorplan), and the
+       integration notes
+   * - CD3
+     - Neither floorplan option of ``lre`` fits the width, and the floorplan
+       check rejects any compact arrangement. With 16 um channels each macro
+       row needs about 135.5 um of a 153.36 um core, the stacks cannot be set
+       apart in x, the check demands a straight 25 um band and 50 to 60%
+       utilization, and M7 runs north to south, so crossings over a macro row
+       use M6 only.
+     - costs a redesign
+     - Macros paired across shared channels, an east column of about 18 um,
+       buses over a macro row on M6 with repeaters in channels, a track budget
+       for the crossings instead of the band rule, and the level's own
+       floorplan-check rules. The arrangement was drawn in the plan before
+       the first placement.
+     - ``make LEVEL=lre_compact check-floorplan`` and its bad case
+       (``check-floorplan-compact-case``), and the placement and global-route
+       trials (run compact-floorplan)
+   * - CD4
+     - Changes in shared flow files reach the released levels. A dont-use
+       list set in the shared final stage would remove the grade's two delay
+       cells and change its DEF against release 1.1's checksum, and new pitches
+       in the shared grid script or a new arrangement in the shared macro
+       script would change ``lre``.
+     - blocks the checksum checks
+     - Every change behind a setting that only the derivative's settings file
+       sets, with today's behaviour as the default. The derivative has its own
+       macro script.
+     - both checksum checks (``check-release-def`` for ``lre`` and
+       ``lre_1250``) in ``make signoff``
+   * - CD5
+     - The east pin count was the figure at ``PUSH_DEPTH`` = 4. At 5 a lane
+       drives 1 + 544 + 64 = 609 pins, 1,218 in all, not 1,154.
+     - misleading
+     - Corrected to 1,218, with room for 1,667 a lane on every other M4 and
+       M6 track.
+     - ``make LEVEL=lre_compact check-pin-order`` (east edge 1,218 copy pins,
+       order and layers as ``lre``) and the pin script's capacity line

@@ -706,3 +706,122 @@ again on the extracted tree, to 13 ps at FF, which leaves 3 ps for the
 difference between that step's timing and sign-off's (2.0 ps seen). It adds a
 few hold buffers and routes only their nets again. The layout then gives
 +63.0 ps of setup at SS and +12.8 ps of hold at FF (run grade-hold).
+
+Area derivative ``lre_compact``
+===============================
+
+The chip places the engine eight times, and the outline of ``lre`` leaves about
+half of each slot to channels and empty rows (macros 12,944 um2 and standard
+cells 5,832 um2 of a 36,658 um2 die). ``lre_compact`` is the same block in a
+smaller outline for a slice floorplan that needs the room. Everything but the
+outline is that of ``lre``: the frozen RTL at ``PUSH_DEPTH`` = 5, the testbench,
+core_clk at 909 ps and reg_clk at 10 ns, the modes, the port budgets, the SRAM
+power figures (3.0 and 2.0 mW) and the hold floor. Like the grade it is built on
+the updated kit from synthesis on (banned cells left out, the raised M2 to M5
+capacitance in the flow's layer RC and at every sign-off corner), so no ECO
+follows it. Its files are ``designs/lre_compact.json``,
+``signoff/lre_compact.toml`` and ``flow/lre_compact.mk``, and every target is
+built with ``make LEVEL=lre_compact``.
+
+Outline
+-------
+
+The outline starts from 65% utilization over the areas that fixed ``lre`` at
+RTL freeze, 5,145 um2 of cells (flops at their scan twins' size) and
+12,944 um2 of macros. That is 27,830 um2 of core. With the height 1.2 times
+the width and each side rounded up to the 2.16 um grid that the outline script
+uses, the core is 153.36 x 183.60 um (64.2% full), and with the 2.16 um margin
+the die is 157.68 x 187.92 um, 29,631 um2. The width comes out at 70.5 grid
+steps, so rounding is what sets the die, and the core is therefore given in the
+level's settings (``LRE_CORE_SIZE``), as the grade's is. The die is 19.2%
+smaller than that of ``lre``, about 56,000 um2 over the eight slices. The
+locked goal is ``die_area_um2`` at most 29,632.
+
+Floorplan
+---------
+
+The arrangement of ``lre`` does not fit. Its north row needs 165.9 um of width,
+and two rows of 84 um tables in a 183.60 um core leave a band of 15.6 um, not
+the 25 um that ``lre`` keeps for its west-to-east wires. In the compact
+outline the macros are paired across shared channels, so that each row takes
+about 135.5 um and leaves an east column of about 18 um for the lanes'
+shifters and output registers, as in ``lre``. A channel that holds rows is at
+least 16 um (14 um rows with taps, and a 1 um halo each side). Macros that
+stand back to back keep 1.946 um, so that no row fits between them.
+
+``flow/macros_compact.tcl`` finds the macros by instance name and places them
+as follows (core at x = y = 2.16 um, lower-left corners in um):
+
+====================  =======  ===========  ===============  ====================================
+Macro                 Row      Place        Orientation      Pins face
+====================  =======  ===========  ===============  ====================================
+group table           south    18.198 2.16  R0               west channel (16.04 um)
+branch 0              south    36.828 2.16  MY               walker channel (16.00 um)
+branch 1              south    69.552 2.16  R0               walker channel
+lane 1 stack 0        south    88.182 2.16  MY               lane 1 channel (16.00 um)
+lane 1 stack 1        south    120.906 2.16 R0               lane 1 channel
+header buffer 0       north    2.16 138.24  MY               ingress channel (17.56 um)
+header buffer 1       north    52.974 138.24 R0              ingress channel
+lane 0 stack 0        north    88.182 101.52 MY              lane 0 channel (16.00 um)
+lane 0 stack 1        north    120.906 101.52 R0             lane 0 channel
+====================  =======  ===========  ===============  ====================================
+
+Data still flows west to east. The header input enters along the whole west
+edge. Header buffer 0 stands flush with the west edge and faces header buffer 1
+across the ingress channel, where the input register and the SEC-DED encode
+sit. The group table faces the west channel, the branch tables face the
+walker between them, and each lane's stacks face each other across the lane's
+channel, lane 0 above lane 1 with the same x. East of the stacks the column is
+17.89 um wide.
+
+Between the rows the band is 52.1 um tall under the header buffers and 15.4 um
+under the lane stacks. The west-to-east wires therefore cross the east half
+partly over a macro row. The SRAMs block M1 to M4, and M5 and M7 run north to
+south, so such a wire crosses on M6 and gets its repeaters in the lane
+channels, never over a macro. The macro script counts the wires as the band
+rule of ``lre`` does and holds them to a track budget at the lane stacks' west
+edge: 539 wires against 560 tracks on M4 and M6 in the band plus 2,625 on M6
+over the two rows, of which two thirds (2,123) are counted as free. The
+floorplan check takes this level's rules (``LRE_CROSSING_RULE``): the track
+budget for the crossings instead of the band, gaps closed or at least 16 um,
+pins towards their logic, and the placed utilization range.
+
+Pins
+----
+
+Every pin keeps the edge, order and layer that it has in ``lre``, spread over
+the shorter edges: the header input on the west edge on M4 and M6, lane 0 in
+the upper and lane 1 in the lower half of the east edge on M4 and M6, and the
+register port, scan, clocks and resets on the north edge. The east edge
+carries 1,218 copy pins (609 a lane at ``PUSH_DEPTH`` = 5), and the pin script
+finds room for 1,667 a lane on every other M4 and M6 track. A check compares
+each edge's order and layers with ``lre``'s.
+
+Power grid and bumps
+--------------------
+
+The grid keeps the structure of ``lre``. The chip's 50 um bump array centred
+on this die would put only 3 x 3 bumps over it, four on one rail, and the same
+29.8 mW would then enter VSS through half the feed points of ``lre``, for
+about 2.1% of drop. The derivative therefore states its own placement rule:
+the array lies half a pitch (25 um) off the die's centre in x and y, modulo
+100 um, which puts 4 x 4 bumps over the block, eight a rail
+(``LRE_BUMP_OFFSET``). The feed points (``signoff/lre_compact_power.toml``,
+12 a rail) are written from that rule by ``make LEVEL=lre_compact
+power-sources``. The IR limit is 2% per rail, and we aim at about 1.5% so that
+the chip's grid keeps about 0.5%.
+
+Clock and hold
+--------------
+
+The level takes the hold method of release 1.2 from its first layout (see Hold
+margin): chains stitched by clock gate and then by place, the kit's delay
+cells for hold repair only, no hold repair at global route, and the last
+repair per mode on OpenROAD's extraction to 13 ps. The flow's final stage
+reads no dont-use list of its own, so this level sets it there
+(``LRE_FINAL_DONT_USE``), and no stage can insert a cell that the level bars.
+
+Every change that the derivative needed in a shared script sits behind a
+setting that only ``flow/lre_compact.mk`` (or the ``LEVEL`` branch of the
+Makefile) sets, with the old behaviour as the default, and ``make signoff``
+checks that ``lre`` and ``lre_1250`` still rebuild to their released DEFs.

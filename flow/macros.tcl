@@ -9,19 +9,7 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 
-# One macro by master and instance path
-proc find_macro {master_name path} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name && [string match $path [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    utl::error FLW 920 "[llength $found] instances of $master_name match $path"
-  }
-  return [lindex $found 0]
-}
+source $::env(LRE_FLOW_DIR)/macro_procs.tcl
 
 set header0 [find_macro fakeram7_64x256 u_ingress?u_header0?u_ram]
 set header1 [find_macro fakeram7_64x256 u_ingress?u_header1?u_ram]
@@ -58,11 +46,6 @@ if {$spare < 0} {
 }
 set east_column [expr {$channel + $spare / 2}]
 
-# Origins, rounded down, on the 0.054 um site grid in x and the 2.16 um row and M4 track grid in y
-proc snap {value origin step} {
-  return [expr {$origin + $step * floor(($value - $origin) / $step + 1e-6)}]
-}
-
 # Lane stacks face each other across their own channel; the west one is mirrored
 set stack_east_x [snap [expr {$core_x1 - $east_column - $table_width}] $::core_x0 0.054]
 set stack_west_x [snap [expr {$stack_east_x - $channel - $table_width}] $::core_x0 0.054]
@@ -93,15 +76,6 @@ set north_y(header) [snap [expr {$core_y1 - $header_height}] $core_y0 2.16]
 set north_y(table) [snap [expr {$core_y1 - $table_height}] $core_y0 2.16]
 set south_y $core_y0
 
-proc put_macro {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  puts [format "Macro %-28s %-2s at %8.3f %8.3f" [$inst getName] $orientation \
-    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-}
-
 put_macro $header0 $header0_x $north_y(header) R0
 put_macro $header1 $header1_x $north_y(header) R0
 put_macro $lane0_stack0 $stack_west_x $north_y(table) MY
@@ -112,61 +86,11 @@ put_macro $branch1 $branch1_x $south_y R0
 put_macro $lane1_stack0 $stack_west_x $south_y MY
 put_macro $lane1_stack1 $stack_east_x $south_y R0
 
-# Central band for the west-to-east wires: the registers of the west units that feed
-# the lanes, found in the lanes' fan-in cones, which end at registers
-set west_units {u_ingress u_group u_walker u_next_header}
-set east_units {u_lane0 u_lane1}
-proc in_units {inst units} {
-  foreach unit $units {
-    if {[string match "${unit}?*" [$inst getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-proc is_register {inst} {
-  return [expr {[string match SDF* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]}]
-}
-proc driver_insts {inst} {
-  set drivers {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver ne "NULL"} {
-        lappend drivers [$driver getInst]
-      }
-    }
-  }
-  return $drivers
-}
-set pending {}
-foreach inst [$block getInsts] {
-  if {[is_register $inst] && [in_units $inst $east_units]} {
-    lappend pending {*}[driver_insts $inst]
-  }
-}
-set visited [dict create]
-set crossing 0
-while {$pending ne {}} {
-  set inst [lindex $pending end]
-  set pending [lreplace $pending end end]
-  if {[dict exists $visited $inst]} {
-    continue
-  }
-  dict set visited $inst 1
-  if {[is_register $inst]} {
-    incr crossing [in_units $inst $west_units]
-  } else {
-    lappend pending {*}[driver_insts $inst]
-  }
-}
+# Central band for the west-to-east wires
+set crossing [west_east_crossings]
 
 # A third of the M4 and M6 tracks is left to power straps and local wiring
-set tracks_per_um 0.0
-foreach layer_name {M4 M6} {
-  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
-  set tracks_per_um [expr {$tracks_per_um + $dbu / double([lindex [$grid getGridPatternY 0] 2])}]
-}
+set tracks_per_um [tracks_per_um {M4 M6}]
 set band_needed [expr {max(25.0, $crossing / ($tracks_per_um * 2.0 / 3.0))}]
 set band [expr {min($north_y(header), $north_y(table)) - ($south_y + $table_height)}]
 puts [format "Band: %d wires cross west to east, %.1f tracks per um on M4 and M6, %.1f um needed, %.1f um free" \

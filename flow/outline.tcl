@@ -34,8 +34,8 @@ if {[info exists ::env(LRE_CORE_SIZE)]} {
 }
 
 # The floorplan's timing repair runs before the flow reads its list of cells left out.
-# The grade's list holds the kit update's banned cells, so it is read here.
-if {[info exists ::env(LRE_GRADE)]} {
+# On the updated kit the list holds the banned cells, so it is read here.
+if {[info exists ::env(LRE_GRADE)] || [info exists ::env(LRE_UPDATED_KIT)]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 set margin $grid

@@ -49,6 +49,8 @@ proc spread_pins {names edge from to layers} {
   foreach layer $layers {
     set capacity [expr {$capacity + abs($to - $from) / [track_pitch $layer] / 2}]
   }
+  puts [format "Pins: %d on the %s edge from %.2f to %.2f um, room for %d on every other %s track" \
+    $count $edge $from $to [expr {int($capacity)}] [join $layers " and "]]
   if {$count > $capacity} {
     utl::error FLW 911 "$count pins do not fit $edge from $from to $to (room for [expr {int($capacity)}])"
   }
@@ -82,23 +84,37 @@ foreach lane {0 1} from [list [expr {$::die_y1 - $edge_margin}] [expr {$::centre
   spread_pins $lane_pins east $from $to {M4 M6}
 }
 
+# North edge
+# A level may lay its north pins out as on an edge LRE_NORTH_EDGE um wide and scale them
+# to its own die, so that a narrower die keeps the order of the wider one's north edge
+set north_edge [expr {$::die_x1 - $::die_x0}]
+if {[info exists ::env(LRE_NORTH_EDGE)]} {
+  set north_edge $::env(LRE_NORTH_EDGE)
+}
+set ::north_scale [expr {($::die_x1 - $::die_x0) / $north_edge}]
+set north_centre [expr {($::die_x0 + $::die_x0 + $north_edge) / 2}]
+proc north_x {x} {
+  return [expr {$::die_x0 + ($x - $::die_x0) * $::north_scale}]
+}
+
 # Clocks and resets at the north centre
-spread_pins {reg_rst_n reg_clk core_clk core_rst_n} north [expr {$::centre_x - 2.0}] [expr {$::centre_x + 2.0}] {M5}
+spread_pins {reg_rst_n reg_clk core_clk core_rst_n} north [north_x [expr {$north_centre - 2.0}]] \
+  [north_x [expr {$north_centre + 2.0}]] {M5}
 
 # Register port east of the clocks
 set register_pins [concat [port_bits reg_req] [port_bits reg_we] [port_bits reg_addr] [port_bits reg_wdata] \
   [port_bits reg_ack] [port_bits reg_rdata]]
-spread_pins $register_pins north [expr {$::centre_x + 3.0}] [expr {$::centre_x + 27.0}] {M5 M7}
+spread_pins $register_pins north [north_x [expr {$north_centre + 3.0}]] [north_x [expr {$north_centre + 27.0}]] {M5 M7}
 
 # Scan pins over the strips that the chains are stitched in, reg_clk chain west of the clocks
 set scan_in [lreverse [port_bits scan_in]]
 set scan_out [lreverse [port_bits scan_out]]
 set core_chains [expr {[llength $scan_in] - 1}]
-set strip [expr {($::die_x1 - $::die_x0 - 2 * $edge_margin) / $core_chains}]
+set strip [expr {($north_edge - 2 * $edge_margin) / $core_chains}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set strip_x [expr {$::die_x0 + $edge_margin + ($chain + 0.5) * $strip}]
   spread_pins [list [lindex $scan_in $chain] [lindex $scan_out $chain]] north \
-    [expr {$strip_x - 1.0}] [expr {$strip_x + 1.0}] {M7}
+    [north_x [expr {$strip_x - 1.0}]] [north_x [expr {$strip_x + 1.0}]] {M7}
 }
 spread_pins [list scan_en [lindex $scan_in end] [lindex $scan_out end]] north \
-  [expr {$::centre_x - 6.0}] [expr {$::centre_x - 3.0}] {M7}
+  [north_x [expr {$north_centre - 6.0}]] [north_x [expr {$north_centre - 3.0}]] {M7}

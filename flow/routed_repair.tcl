@@ -67,13 +67,57 @@ proc extract_to_spef {rules spef options} {
 # Constraints SDC read in MODE over those in force. The port budgets count from the
 # mean clock arrival, which is chosen again on the extracted wires, as sign-off chooses
 # it. The modes differ in the case analysis on the scan ports, which is cleared first.
-proc read_mode {sdc mode} {
+proc read_mode {sdc mode {options {}}} {
   foreach port [get_ports {scan_en scan_in[*]}] {
     catch {unset_case_analysis $port}
   }
   set ::env(LRE_MODE) $mode
   set ::clock_tree_built 1
   source $sdc
+  if {[dict exists $options fixed_outputs] && [dict get $options fixed_outputs]} {
+    fix_output_budgets
+  }
+}
+
+# Output budgets that count from a reference register, as {port side value clock pin}
+proc referenced_outputs {} {
+  set channel [file tempfile path .sdc]
+  close $channel
+  write_sdc $path
+  set channel [open $path]
+  set found {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^set_output_delay (\S+) -clock \[get_clocks \{(.+?)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+?)\}\] \[get_ports \{(.+)\}\]$} \
+        $line -> value clock side pin port]} {
+      lappend found [list $port $side $value $clock $pin]
+    }
+  }
+  close $channel
+  file delete $path
+  return $found
+}
+
+# The router times an output budget against its reference register as a capture clock,
+# at the register's early arrival and with reconvergence credit. Sign-off takes the
+# register's arrival on the data's own side and gives no credit, and on lre that read
+# the outputs 26 ps under sign-off in func. Each such budget is set again from the clock
+# edge, less that arrival: the latest over the corners for setup, the earliest for hold.
+proc fix_output_budgets {} {
+  set budgets [referenced_outputs]
+  set arrivals [dict create]
+  foreach budget $budgets {
+    lassign $budget port side value clock pin
+    if {![dict exists $arrivals $side,$pin]} {
+      dict set arrivals $side,$pin [get_property [get_pins $pin] arrival_${side}_rise]
+    }
+  }
+
+  # Every arrival is read before the first delay changes, since each change sends the
+  # timer over the whole block again
+  foreach budget $budgets {
+    lassign $budget port side value clock pin
+    set_output_delay [expr {$value - [dict get $arrivals $side,$pin]}] -clock [get_clocks $clock] -$side [get_ports $port]
+  }
 }
 
 proc read_extracted {rules spef options} {
@@ -104,7 +148,7 @@ proc repair_extracted_hold {rules spef sdc margin markers fill_cells seed {optio
   read_extracted $rules $spef $options
   set missed 0
   foreach mode $modes {
-    read_mode $sdc $mode
+    read_mode $sdc $mode $options
     set label [expr {$mode eq "flow" ? "before" : "before, $mode"}]
     extracted_hold_report $label $margin
     if {[worst_slack -min -corner fast] < $margin} {
@@ -136,7 +180,7 @@ proc repair_extracted_hold {rules spef sdc margin markers fill_cells seed {optio
   }
   foreach mode $modes {
     if {[llength $modes] > 1} {
-      read_mode $sdc $mode
+      read_mode $sdc $mode $options
     }
     repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning {*}$::env(LRE_ROUTED_HOLD_OPTIONS)
   }
@@ -157,7 +201,7 @@ proc repair_extracted_hold {rules spef sdc margin markers fill_cells seed {optio
   global_connect
   read_extracted $rules $spef $options
   foreach mode $modes {
-    read_mode $sdc $mode
+    read_mode $sdc $mode $options
     set label [expr {$mode eq "flow" ? "after" : "after, $mode"}]
     extracted_hold_report $label $margin
   }

@@ -72,6 +72,15 @@ foreach statement [lrange [split $section ";"] 1 end] {
 }
 check [expr {$unplaced == 0}] "every instance is placed ($unplaced not)"
 
+# Pins
+set section [string range $def [string first "\nPINS" $def] [string first "END PINS" $def]]
+set pins [dict create]
+foreach statement [lrange [split $section ";"] 1 end] {
+  if {[regexp {^\s*-\s+(\S+).*LAYER\s+(\S+).*\+\s+(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement -> name layer x y]} {
+    dict set pins $name [list $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+
 # Outline and utilization
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
@@ -85,7 +94,16 @@ foreach entry [concat $macros $cells] {
   }
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
-check [expr {$utilization >= 50.0 && $utilization <= 60.0}] [format "placed utilization %.1f %% (50 to 60)" $utilization]
+set utilization_range {50 60}
+if {[dict exists $settings LRE_PLACED_UTILIZATION]} {
+  set utilization_range [dict get $settings LRE_PLACED_UTILIZATION]
+}
+lassign $utilization_range lowest highest
+if {[llength $utilization_range] != 2 || ![string is double -strict $lowest] || ![string is double -strict $highest]} {
+  error "LRE_PLACED_UTILIZATION is a lowest and a highest percentage, not '$utilization_range'"
+}
+check [expr {$utilization >= $lowest && $utilization <= $highest}] [format "placed utilization %.1f %% (%s to %s)" \
+  $utilization $lowest $highest]
 
 # Macros: unrotated, on the grids, a channel in front of the pin edge, no short rows beside them
 check [expr {[llength $macros] == 9}] "nine macros ([llength $macros])"
@@ -128,8 +146,8 @@ foreach macro $macros {
         }
       }
     }
-    check [expr {$gap <= 2 * $halo_x || $gap >= $min_channel}] [format "%s: %.2f um to its %s is closed or at least %.1f um" \
-      $name $gap $side $min_channel]
+    check [expr {$gap >= 0.0 && ($gap <= 2 * $halo_x || $gap >= $min_channel)}] \
+      [format "%s: %.2f um to its %s is closed or at least %.1f um" $name $gap $side $min_channel]
   }
 }
 
@@ -146,26 +164,146 @@ foreach macro $macros {
 }
 check [expr {$intruders == 0}] "no cell in a macro's keep-out ($intruders)"
 
-# Central band free of macros from the west edge to the east
-set spans [lsort -real -index 0 [lmap macro $macros {list [lindex $macro 3] [lindex $macro 5]}]]
-set band 0.0
-set reach $core_y0
-foreach span $spans {
-  lassign $span low high
-  set band [expr {max($band, $low - $reach)}]
-  set reach [expr {max($reach, $high)}]
+# West-to-east wiring, by a band free of macros or by the tracks past the lane stacks
+set crossing_rule band
+if {[dict exists $settings LRE_CROSSING_RULE]} {
+  set crossing_rule [dict get $settings LRE_CROSSING_RULE]
 }
-set band [expr {max($band, $core_y1 - $reach)}]
-check [expr {$band >= 25.0}] [format "widest west-to-east band free of macros %.1f um (25)" $band]
+if {$crossing_rule ni {band tracks}} {
+  error "LRE_CROSSING_RULE is band or tracks, not '$crossing_rule'"
+}
+
+# Central band free of macros from the west edge to the east
+if {$crossing_rule eq "band"} {
+  set spans [lsort -real -index 0 [lmap macro $macros {list [lindex $macro 3] [lindex $macro 5]}]]
+  set band 0.0
+  set reach $core_y0
+  foreach span $spans {
+    lassign $span low high
+    set band [expr {max($band, $low - $reach)}]
+    set reach [expr {max($reach, $high)}]
+  }
+  set band [expr {max($band, $core_y1 - $reach)}]
+  check [expr {$band >= 25.0}] [format "widest west-to-east band free of macros %.1f um (25)" $band]
+}
+
+# Tracks past the lane stacks
+# Where the outline leaves no straight band, the buses pass the lane stacks' west edge
+# between the macro rows on M4 and M6, or over a row on M6, because the SRAMs block M1
+# to M4 and M5 and M7 run north to south. Every net with pins on both sides of that edge
+# must fit two thirds of those tracks, and the rest is left to power straps and local wiring.
+proc tracks_within {grid low high} {
+  lassign $grid start count step
+  set first [expr {max(0, int(ceil(($low - $start) / double($step))))}]
+  set last [expr {min($count - 1, int(floor(($high - $start) / double($step))))}]
+  return [expr {max(0, $last - $first + 1)}]
+}
+
+if {$crossing_rule eq "tracks"} {
+  set stacks [lsort -real -index 2 [lmap macro $macros {
+    expr {[string match u_lane*u_stack* [lindex $macro 0]] ? $macro : [continue]}
+  }]]
+  if {$stacks eq {}} {
+    error "$def_file: no lane stack (u_lane*u_stack*) to take the crossing line from"
+  }
+  lassign [lindex $stacks 0] stack - line_x
+
+  # Stretches of the line free of macros
+  set spans [lsort -real -index 0 [lmap macro $macros {
+    expr {[lindex $macro 2] <= $line_x + 1e-6 && [lindex $macro 4] > $line_x ? [lrange $macro 3 5] : [continue]}
+  }]]
+  set free {}
+  set reach $core_y0
+  foreach span $spans {
+    lassign $span low - high
+    if {$low > $reach} {
+      lappend free [list $reach $low]
+    }
+    set reach [expr {max($reach, $high)}]
+  }
+  if {$core_y1 > $reach} {
+    lappend free [list $reach $core_y1]
+  }
+
+  # Horizontal tracks, as the layout defines them
+  foreach layer {M4 M6} {
+    set grids($layer) [lsort -unique [lmap {- start count step} \
+      [regexp -all -inline "TRACKS Y (-?\\d+) DO (\\d+) STEP (\\d+) LAYER $layer ;" $def] {list $start $count $step}]]
+    if {$grids($layer) eq {}} {
+      error "$def_file: no horizontal $layer tracks"
+    }
+  }
+  set row_tracks 0
+  foreach grid $grids(M6) {
+    incr row_tracks [tracks_within $grid [expr {round($core_y0 * $dbu)}] [expr {round($core_y1 * $dbu)}]]
+  }
+  set free_length 0.0
+  set free_tracks 0
+  foreach stretch $free {
+    lassign [lmap value $stretch {expr {round($value * $dbu)}}] low high
+    set free_length [expr {$free_length + double($high - $low) / $dbu}]
+    foreach grid [concat $grids(M4) $grids(M6)] {
+      incr free_tracks [tracks_within $grid $low $high]
+    }
+    foreach grid $grids(M6) {
+      incr row_tracks [expr {-[tracks_within $grid $low $high]}]
+    }
+  }
+  set budget [expr {int(($free_tracks + $row_tracks) * 2 / 3)}]
+
+  # Nets by the side of each pin: the cell's centre, or the port's place
+  set centres [dict create]
+  foreach entry [concat $macros $cells] {
+    lassign $entry name - x0 - x1
+    dict set centres $name [expr {($x0 + $x1) / 2}]
+  }
+  set section [string range $def [string first "\nNETS" $def] [string first "\nEND NETS" $def]]
+  if {![regexp {^\s*NETS\s+(\d+)} $section -> declared]} {
+    error "$def_file: no NETS section"
+  }
+  set read 0
+  set nets 0
+  set crossing 0
+  set unknown 0
+  foreach statement [lrange [split $section ";"] 1 end] {
+    if {[string trim $statement] eq ""} {
+      continue
+    }
+    if {![regexp {^\s*-\s+(\S+)([^+]*)(.*)$} $statement -> net connections options]} {
+      error "$def_file: net not read: [string range [string trim $statement] 0 80]"
+    }
+    incr read
+    if {$net in {VDD VSS} || [regexp {\+\s*USE\s+(POWER|GROUND)} $options]} {
+      continue
+    }
+    incr nets
+    set sides {}
+    foreach {- inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $connections] {
+      if {$inst eq "PIN" && [dict exists $pins $pin]} {
+        set x [lindex [dict get $pins $pin] 1]
+      } elseif {[dict exists $centres $inst]} {
+        set x [dict get $centres $inst]
+      } else {
+        incr unknown
+        continue
+      }
+      dict set sides [expr {$x < $line_x ? "west" : "east"}] 1
+    }
+    if {[dict size $sides] == 2} {
+      incr crossing
+    }
+  }
+  if {$read != $declared || $nets == 0} {
+    error "$def_file: $read nets read of $declared, $nets of them signal nets"
+  }
+  set unknown_note [expr {$unknown ? ", $unknown pins of unknown place" : ""}]
+  check [expr {$crossing <= $budget && $unknown == 0}] [format "%d of %d nets (supplies left out) have pins\
+    west and east of x %.2f um (%s's west edge), %d tracks for them: two thirds of %d on M4 and M6 over\
+    %.1f um free of macros and %d on M6 over %.1f um of macros%s" $crossing $nets $line_x $stack $budget \
+    $free_tracks $free_length $row_tracks [expr {$core_y1 - $core_y0 - $free_length}] $unknown_note]
+}
 
 # Pins: side, layer and bit order
-set section [string range $def [string first "\nPINS" $def] [string first "END PINS" $def]]
-set pins [dict create]
-foreach statement [lrange [split $section ";"] 1 end] {
-  if {[regexp {^\s*-\s+(\S+).*LAYER\s+(\S+).*\+\s+(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement -> name layer x y]} {
-    dict set pins $name [list $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
-}
 set centre_x [expr {($die_x0 + $die_x1) / 2}]
 set centre_y [expr {($die_y0 + $die_y1) / 2}]
 set misplaced {}

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Landing checks: function and lock, the testbench at push depths 3 to 5 with the pair
 # rule, the flow through placement with its gate, equivalence of the placed netlist,
-# early sign-off and the floorplan targets, then the 1.25 GHz grade through placement.
+# early sign-off and the floorplan targets, then the 1.25 GHz grade and the area
+# derivative through placement.
 set -u
 cd "$(dirname "$0")/.."
 passed=0
@@ -53,6 +54,15 @@ step grade-place make LEVEL=lre_1250 place
 step grade-placed-gate make LEVEL=lre_1250 check-placed
 step grade-early signoff run signoff/lre_1250.toml --early build/lre_1250/layout/placed.def --out build/ci/grade_early
 step grade-floorplan make LEVEL=lre_1250 check-floorplan
+
+# Area derivative
+step compact-place make LEVEL=lre_compact place
+step compact-placed-gate make LEVEL=lre_compact check-placed
+step compact-early signoff run signoff/lre_compact.toml --early build/lre_compact/layout/placed.def --out build/ci/compact_early
+step compact-floorplan make LEVEL=lre_compact check-floorplan
+step compact-floorplan-case make LEVEL=lre_compact check-floorplan-compact-case
+step compact-pin-order make LEVEL=lre_compact check-pin-order
+step compact-pin-order-case make LEVEL=lre_compact check-pin-order-case
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
