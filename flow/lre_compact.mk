@@ -26,6 +26,12 @@ export LRE_BUMP_OFFSET = 25
 export LRE_PLACED_UTILIZATION = 64 72
 export LRE_CROSSING_RULE = tracks
 
+# Placement
+# At lre's 0.64 the placer spread the register groups over the narrow band, and
+# the clock tree needed 12.8 mm of wire (11.2 mm in lre). Packed to 0.70 the
+# tree takes 11.8 mm, and logic and clock power fall by 46 uW.
+export PLACE_DENSITY = 0.70
+
 # Clock tree
 # The tree builder's own clustering gave the ungated registers of this placement
 # leaves of 10 sinks on average (16 in lre), 51 more clock buffers and 91 uW more

@@ -84,9 +84,9 @@ foreach master $masters {
 set slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
 set banned_share [expr {$cells ? 100.0 * $banned / $cells : 0.0}]
 check [expr {$slvt_share <= 32.0}] [format "SLVT %d of %d cells, %.1f %% (at most 32)" $slvt $cells $slvt_share]
-# The frozen block may hold a few banned cells for its ECO to replace. A grade is
-# built on the updated kit and holds none.
-if {[dict exists $settings LRE_GRADE]} {
+# The frozen block may hold a few banned cells for its ECO to replace. The levels
+# built on the updated kit hold none.
+if {[dict exists $settings LRE_GRADE] || [dict exists $settings LRE_UPDATED_KIT]} {
   check [expr {$banned == 0}] [format "banned by the kit update %d cells (none on the updated kit)" $banned]
 } else {
   check [expr {$banned_share < 10.0}] [format "banned by the kit update %d cells, %.1f %% (under 10)" $banned $banned_share]
