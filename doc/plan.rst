@@ -752,19 +752,19 @@ stand back to back keep 1.946 um, so that no row fits between them.
 ``flow/macros_compact.tcl`` finds the macros by instance name and places them
 as follows (core at x = y = 2.16 um, lower-left corners in um):
 
-====================  =======  ===========  ===============  ====================================
-Macro                 Row      Place        Orientation      Pins face
-====================  =======  ===========  ===============  ====================================
-group table           south    18.198 2.16  R0               west channel (16.04 um)
-branch 0              south    36.828 2.16  MY               walker channel (16.00 um)
-branch 1              south    69.552 2.16  R0               walker channel
-lane 1 stack 0        south    88.182 2.16  MY               lane 1 channel (16.00 um)
-lane 1 stack 1        south    120.906 2.16 R0               lane 1 channel
-header buffer 0       north    2.16 138.24  MY               ingress channel (17.56 um)
-header buffer 1       north    52.974 138.24 R0              ingress channel
-lane 0 stack 0        north    88.182 101.52 MY              lane 0 channel (16.00 um)
-lane 0 stack 1        north    120.906 101.52 R0             lane 0 channel
-====================  =======  ===========  ===============  ====================================
+=================  ======  ================  ============  ===========================
+Macro              Row     Place (um)        Orientation   Pins face
+=================  ======  ================  ============  ===========================
+group table        south   18.198 2.160      R0            west channel (16.04 um)
+branch 0           south   36.828 2.160      MY            walker channel (16.00 um)
+branch 1           south   69.552 2.160      R0            walker channel
+lane 1 stack 0     south   88.182 2.160      MY            lane 1 channel (16.00 um)
+lane 1 stack 1     south   120.906 2.160     R0            lane 1 channel
+header buffer 0    north   2.160 138.240     MY            ingress channel (17.56 um)
+header buffer 1    north   52.974 138.240    R0            ingress channel
+lane 0 stack 0     north   88.182 101.520    MY            lane 0 channel (16.00 um)
+lane 0 stack 1     north   120.906 101.520   R0            lane 0 channel
+=================  ======  ================  ============  ===========================
 
 Data still flows west to east. The header input enters along the whole west
 edge. Header buffer 0 stands flush with the west edge and faces header buffer 1

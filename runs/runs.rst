@@ -64,7 +64,18 @@ Run                         Stage reached                WNS           TNS  Hold
 ``release-1.2`` (lre_eco)   ECO GDS, whole sign-off,     +87.2         0    +13.1 (FF)    \-        0      18,962 (54%)
                             OPEN (frozen)
 ``release-1.2`` (lre_1250)  GDS, whole sign-off, PASS    +63.0         0    +12.8 (FF)    137       0      19,464 (56%)
+``compact-floorplan`` 1     GDS, slack, power, IR and    +111.5        0    +12.7 (FF)    43        0      \-
+                            clocks run
+``compact-floorplan`` 2     GDS, slack and power run,    +92.8         0    +6.5 (FF)     60        0      \-
+                            hold goal missed
+``compact-floorplan`` 3     GDS, slack, power and IR     +92.8         0    +12.7 (FF)    60        0      \-
+                            run
+``compact-floorplan`` 4     GDS, slack, power, IR and    +25.6         0    +13.0 (FF)    30        0      18,843 (67%)
+                            clocks run
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
+
+The ``compact-floorplan`` runs build ``lre_compact``, the area derivative, in
+its 157.68 x 187.92 um die, and are described in one record.
 
 ``release-1.2`` is the release run of commit 162d24b (``make signoff`` and
 ``--release`` on ``lre``), with the same layouts and figures as ``signoff-5``.
