@@ -288,7 +288,7 @@ OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty chec
 GRADE_CHECKS = check-placed check-floorplan check-targets check-shift check-reset-x views \
   check-footprint check-footprint-case check-release-def
 COMPACT_CHECKS = check-placed check-floorplan check-floorplan-compact-case check-pin-order check-pin-order-case \
-  check-targets check-shift check-reset-x views check-release-def
+  check-targets check-shift check-reset-x views check-release-def hold-census
 
 signoff: gds placed-netlist $(ECO_OUT)/final.gds
 	status=0; \
