@@ -14,21 +14,20 @@ LEVEL_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 else ifeq ($(LEVEL),lre_1250)
 export LRE_GRADE = 1250
 FLOW_CONFIG = flow/lre_1250.mk
-LEVEL_KIT_FILES = $(addprefix $(KIT_UPDATE)/,dont_use.txt setRC.tcl rcx_patterns.rules)
-LEVEL_SET_RC = $(KIT_UPDATE)/setRC.tcl
-LEVEL_RULES = $(KIT_UPDATE)/rcx_patterns.rules
-LEVEL_DONT_USE = $(shell cat $(KIT_UPDATE)/dont_use.txt)
-LEVEL_FLOW_ARGS = SET_RC_TCL=$(LEVEL_SET_RC) RCX_RULES=$(LEVEL_RULES)
 else ifeq ($(LEVEL),lre_compact)
 export LRE_UPDATED_KIT = 1
 FLOW_CONFIG = flow/lre_compact.mk
+else
+$(error LEVEL is lre, lre_1250 or lre_compact, not $(LEVEL))
+endif
+
+# The grade and the derivative are laid out on the updated kit
+ifneq ($(LEVEL),lre)
 LEVEL_KIT_FILES = $(addprefix $(KIT_UPDATE)/,dont_use.txt setRC.tcl rcx_patterns.rules)
 LEVEL_SET_RC = $(KIT_UPDATE)/setRC.tcl
 LEVEL_RULES = $(KIT_UPDATE)/rcx_patterns.rules
 LEVEL_DONT_USE = $(shell cat $(KIT_UPDATE)/dont_use.txt)
 LEVEL_FLOW_ARGS = SET_RC_TCL=$(LEVEL_SET_RC) RCX_RULES=$(LEVEL_RULES)
-else
-$(error LEVEL is lre, lre_1250 or lre_compact, not $(LEVEL))
 endif
 
 include tools/synth.mk
@@ -64,7 +63,7 @@ endef
 
 floorplan: synth layout-inputs
 	$(call layout_stage,2_floorplan,do-1_synth do-floorplan,$(SYNTH_NETLIST) $(FLOW_FILES) \
-	  flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/macros_compact.tcl flow/macro_procs.tcl flow/pdn.tcl)
+	  flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/macros_compact.tcl flow/macro_common.tcl flow/pdn.tcl)
 
 place: floorplan
 	$(call layout_stage,3_place,do-place,$(LAYOUT_RESULTS)/2_floorplan.odb $(FLOW_FILES) flow/scan_stitch.tcl)

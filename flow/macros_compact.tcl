@@ -1,30 +1,7 @@
 # Macro placement of the compact outline: macros paired across shared channels, the
 # lane stacks of both rows one above the other, the lanes' east column beside them
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set ::core_x0 [expr {double([$core xMin]) / $dbu}]
-set core_y0 [expr {double([$core yMin]) / $dbu}]
-set core_x1 [expr {double([$core xMax]) / $dbu}]
-set core_y1 [expr {double([$core yMax]) / $dbu}]
-
-source $::env(LRE_FLOW_DIR)/macro_procs.tcl
-
-set header0 [find_macro fakeram7_64x256 u_ingress?u_header0?u_ram]
-set header1 [find_macro fakeram7_64x256 u_ingress?u_header1?u_ram]
-set group_table [find_macro fakeram_256x128 u_group?u_table?u_ram]
-set branch0 [find_macro fakeram_256x128 u_walker?u_branch0?u_ram]
-set branch1 [find_macro fakeram_256x128 u_walker?u_branch1?u_ram]
-set lane0_stack0 [find_macro fakeram_256x128 u_lane0?u_stack0?u_ram]
-set lane0_stack1 [find_macro fakeram_256x128 u_lane0?u_stack1?u_ram]
-set lane1_stack0 [find_macro fakeram_256x128 u_lane1?u_stack0?u_ram]
-set lane1_stack1 [find_macro fakeram_256x128 u_lane1?u_stack1?u_ram]
-
-set header_width [expr {double([[$header0 getMaster] getWidth]) / $dbu}]
-set header_height [expr {double([[$header0 getMaster] getHeight]) / $dbu}]
-set table_width [expr {double([[$group_table getMaster] getWidth]) / $dbu}]
-set table_height [expr {double([[$group_table getMaster] getHeight]) / $dbu}]
+source $::env(LRE_FLOW_DIR)/macro_common.tcl
 
 # A channel beside a pin edge holds rows of 14 um with taps. Macros back to back keep
 # a gap just under two row halos, so that no row fits in it.
