@@ -237,8 +237,8 @@ Static IR drop, VSS                        1.04%                 1.16%
 Share of the 2% left for the chip          about 0.7%            about 0.5%
 Hold at FF, inputs (worst)                 +12.6 ps              +12.8 ps
 Hold at FF, functional outputs (worst)     +36.6 ps or more      +42.4 ps
-Setup at SS, header inputs                 +133.5 ps             +68.5 ps
-Setup at SS, functional outputs            +147.3 ps             +124.5 ps
+Setup at SS, header inputs                 +133.3 ps             +68.5 ps
+Setup at SS, functional outputs            +168.5 ps             +124.5 ps
 SLVT share of the standard cells           0%                    8.5% (3,670)
 Logic cells, routed                        37,435                43,223
 =========================================  ====================  ====================
@@ -270,3 +270,90 @@ The core_clk means are 2.5 to 3.1 ps earlier than those of ``lre`` in
 release 1.2, and the reg_clk means 4.3 to 10.5 ps later, since the register
 tree was built anew on the updated kit. A chip that takes this grade closes its timing with the
 grade's own views.
+
+Area derivative lre_compact
+===========================
+
+``lre_compact`` is the 1.1 GHz engine in a smaller outline, for a slice
+floorplan that needs the room (specification, Area derivative). The cell keeps
+the name ``lre``, and everything at its ports is that of ``lre``: the budgets,
+the clocks, the modes and the hold floor. Only the footprint, the bump
+placement rule and the figures below differ. It is laid out on the updated kit,
+so no ECO level follows it. ``make LEVEL=lre_compact views`` writes its views
+under ``build/lre_compact/views/`` and checks the timing views as for the
+other levels.
+
+Footprint
+---------
+
+The die is 157.68 x 187.92 um (29,631 um2), 19.2% less than that of ``lre``.
+Every pin keeps the edge, the order along it and the layer that it has in
+``lre``, spread over the shorter edges: the header input along the west edge,
+lane 0 in the upper half and lane 1 in the lower half of the east edge (1,218
+copy pins), and the register port, scan, clocks and resets on the north edge.
+A check compares each edge's order and layers with ``lre``'s
+(``make LEVEL=lre_compact check-pin-order``). The block is placed unrotated,
+uses M1 to M7 for signals and M8 and M9 for its grid, and its M9 straps are
+its supply pins, as for ``lre``.
+
+Bump placement rule
+-------------------
+
+The chip's 50 um bump array, centred on this die, would put only 3 x 3 bumps
+over it, four on one rail. The derivative is therefore placed with the array
+half a pitch (25 um) off the die's centre in x and in y, modulo 100 um, which
+puts 4 x 4 bumps over the block, eight a rail, each over the block's M9
+straps. The drop below was computed with ideal supplies at the 12 feed points
+of each rail that this rule gives (``signoff/lre_compact_power.toml``). Every
+engine of this level must sit at that offset and in that orientation. Another
+offset needs its own IR analysis before it is used.
+
+Figures
+-------
+
+The figures come from sign-off of the derivative's final layout (runs
+compact-floorplan and release-1.3; the release run rebuilt the same layout
+byte for byte). The port figures and the clock arrivals at the flops were read
+on sign-off's own parasitics and constraints in a timing session of the
+project's own, which gives sign-off's worst slacks exactly.
+
+=========================================  ====================  ====================
+Figure                                     lre (signoff-5)       lre_compact
+=========================================  ====================  ====================
+Power on the workload, TT                  29.82 mW              29.82 mW
+of which the nine SRAMs                    25.06 mW              25.06 mW
+of which the clock tree                    1.69 mW               1.66 mW
+Static IR drop, VDD                        1.33%                 1.20%
+Static IR drop, VSS                        1.04%                 1.14%
+Share of the 2% left for the chip          about 0.7%            about 0.8%
+Hold at FF, inputs (worst)                 +12.6 ps              +13.1 ps
+Hold at FF, outputs (worst)                +36.6 ps              +40.0 ps
+Setup at SS, header inputs                 +133.3 ps             +132.9 ps
+Setup at SS, functional outputs            +168.5 ps             +164.6 ps
+Port register skew                         19.5 ps               12.8 ps
+Hold buffers and delay cells               2,980                 2,513
+=========================================  ====================  ====================
+
+The derivative's worst input for hold is ``hdr_desc[7]`` into the ingress
+spare register, and its worst output is ``copy0_header[144]``. Func and shift
+give the same port figures. The drop is the block's own, with the feed points
+of the bump rule above, so the chip keeps about 0.8% of the supply for its
+grid, bumps and package where a derivative sits. The power is that of ``lre``
+within 0.01 mW, although the derivative's extraction carries the kit update's
+10% more capacitance on M2 to M5.
+
+Insertion delay, from the clock pin to the flops, midway between early and
+late with the 5% OCV:
+
+======  ===========================  ===========================
+Corner  core_clk (7,564 flops)       reg_clk (87 flops)
+======  ===========================  ===========================
+SS      264.6 ps (253.2 to 278.7)    137.1 ps (134.8 to 140.1)
+TT      192.3 ps (181.2 to 206.4)    97.0 ps (94.2 to 99.4)
+FF      151.8 ps (139.8 to 165.5)    74.2 ps (71.3 to 76.1)
+======  ===========================  ===========================
+
+The core_clk means are 2.9 to 4.9 ps earlier than those of ``lre`` and the
+reg_clk means 6.0 to 7.3 ps earlier, since the trees are shorter in the smaller
+die. A chip that takes this level closes its timing with the level's own
+views.

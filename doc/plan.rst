@@ -825,3 +825,45 @@ Every change that the derivative needed in a shared script sits behind a
 setting that only ``flow/lre_compact.mk`` (or the ``LEVEL`` branch of the
 Makefile) sets, with the old behaviour as the default, and ``make signoff``
 checks that ``lre`` and ``lre_1250`` still rebuild to their released DEFs.
+
+As built
+--------
+
+The arrangement was routed as drawn, with no router marker, in four layouts
+(run compact-floorplan). Three settings of the level came from what the first
+layouts showed:
+
+* The north pins are laid out as on the 174.96 um edge of ``lre`` and scaled to
+  this die (``LRE_NORTH_EDGE``). On the narrower edge the scan pins, which
+  stand over their chains' strips, had otherwise fallen among the register
+  port's pins in another order.
+* The tree builder fills its leaves to 40 sinks (``CTS_CLUSTER_SIZE``), and the
+  placer packs to 0.70 (``PLACE_DENSITY``). Left to its own clustering the tree
+  took 51 more buffers than that of ``lre``, and at a density of 0.64 the placer
+  spread register groups over the band, so the tree needed 1.6 mm more wire
+  than in ``lre``.
+* The last hold step sets the output budgets as sign-off reads them
+  (``LRE_FINAL_HOLD_FIXED_OUTPUTS``) and runs again on the extracted result,
+  up to three rounds (``LRE_FINAL_HOLD_ROUNDS``). Routing the nets of the first
+  round's cells had left five header inputs at +6.5 ps.
+
+=======================================  ==================  ==================
+Figure                                   ``lre``             ``lre_compact``
+=======================================  ==================  ==================
+Die                                      36,658 um2          29,631 um2
+Utilization, floorplan and final         51.7%, 54.2%        64.3%, 67%
+Standard-cell area                       5,832 um2           5,787 um2
+Setup at SS, func                        +96.8 ps            +25.6 ps
+Hold at FF, worst of both modes          +12.6 ps            +13.0 ps
+Hold buffers and delay cells             2,980               2,513
+Logic and clock power, workload at TT    4,823.7 uW          4,817.4 uW
+IR drop, VDD and VSS                     1.33%, 1.04%        1.20%, 1.14%
+Port register skew                       19.5 ps             12.8 ps
+=======================================  ==================  ==================
+
+The figures of ``lre`` are from run signoff-5 and those of ``lre_compact`` from
+run compact-floorplan (run 4), whose layout the release run rebuilt byte for
+byte. Setup is lower because ``scan_out[7]``, which takes the copy outputs'
+budget in func, is driven from the ingress area over header buffer 1 to its
+north pin. The drop stays under the 1.5% that we aimed at, so the chip keeps
+about 0.8% for its own grid.

@@ -72,10 +72,19 @@ Run                         Stage reached                WNS           TNS  Hold
                             run
 ``compact-floorplan`` 4     GDS, slack, power, IR and    +25.6         0    +13.0 (FF)    30        0      18,843 (67%)
                             clocks run
+``release-1.3`` (lre)       GDS, whole sign-off, PASS    +96.8         0    +12.6 (FF)    47        0      18,962 (54%)
+``release-1.3`` (lre_eco)   ECO GDS, whole sign-off,     +87.2         0    +13.1 (FF)    \-        0      18,962 (54%)
+                            OPEN (frozen)
+``release-1.3`` (lre_1250)  GDS, whole sign-off, PASS    +63.0         0    +12.8 (FF)    137       0      19,464 (56%)
+``release-1.3``             GDS, whole sign-off and      +25.6         0    +13.0 (FF)    30        0      18,843 (67%)
+(lre_compact)               release, PASS
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
 
-The ``compact-floorplan`` runs build ``lre_compact``, the area derivative, in
-its 157.68 x 187.92 um die, and are described in one record.
+``release-1.3`` is the release run of commit 6f88f54 (``make signoff`` on all
+four levels and ``--release`` on ``lre_compact``). ``lre``, ``lre_eco`` and
+``lre_1250`` rebuilt to the layouts of release 1.2 and 1.1 with the same
+figures. The ``compact-floorplan`` runs build ``lre_compact``, the area
+derivative, in its 157.68 x 187.92 um die, and are described in one record.
 
 ``release-1.2`` is the release run of commit 162d24b (``make signoff`` and
 ``--release`` on ``lre``), with the same layouts and figures as ``signoff-5``.

@@ -43,6 +43,28 @@ lre_1250,setup_slack_ns,0.062975
 lre_1250,synth_cells,29038
 lre_1250,timed_endpoints,36259
 lre_1250,wire_length_um,477429
+lre_compact,bench_access_first_copy_latency_max,12
+lre_compact,bench_access_first_copy_latency_min,11
+lre_compact,bench_copy_rate,2
+lre_compact,bench_cycles,1128
+lre_compact,bench_first_copy_latency_max,11
+lre_compact,bench_first_copy_latency_min,11
+lre_compact,bench_stream_end_ns,18536.7
+lre_compact,bench_stream_start_ns,17510
+lre_compact,cell_area_um2,5786.77
+lre_compact,core_area_um2,28156.9
+lre_compact,die_area_um2,29631.2
+lre_compact,excepted_endpoints,340
+lre_compact,exceptions,13
+lre_compact,first_copy_latency_spread,0
+lre_compact,hold_slack_ns,0.013036
+lre_compact,max_delays_ns,0.909
+lre_compact,period_ns,0.909
+lre_compact,power_mw,29.8174
+lre_compact,setup_slack_ns,0.025599
+lre_compact,synth_cells,29364
+lre_compact,timed_endpoints,36259
+lre_compact,wire_length_um,450418
 lre_eco,bench_access_first_copy_latency_max,12
 lre_eco,bench_access_first_copy_latency_min,11
 lre_eco,bench_copy_rate,2

@@ -8,14 +8,19 @@ labels, TTL, optional local copy with the P2MP label popped) to egress queuing.
 The block is hardened once on ASAP7 at 1.1 GHz, with nine SRAMs under SEC-DED,
 and placed eight times in the chip.
 
-<img src="runs/signoff-5.png" alt="Routed layout of lre" width="300"> <img src="runs/signoff-4-lre_1250.png" alt="Routed layout of lre_1250" width="300">
+<img src="runs/signoff-5.png" alt="Routed layout of lre" width="260"> <img src="runs/signoff-4-lre_1250.png" alt="Routed layout of lre_1250" width="260"> <img src="runs/compact-floorplan.png" alt="Routed layout of lre_compact" width="233">
 
-The 1.25 GHz speed grade `lre_1250` (right) is the same RTL in the same
+The 1.25 GHz speed grade `lre_1250` (middle) is the same RTL in the same
 outline, with every pin in the same place, laid out at 800 ps on the updated
-kit, so the chip can put a faster engine in the same slot.
+kit, so the chip can put a faster engine in the same slot. The area derivative
+`lre_compact` (right, to scale) is the 1.1 GHz block in a die 19.2% smaller,
+with every pin on the same edge, in the same order and on the same layer, for
+a slice floorplan that needs the room.
 
 ## Targets and results
 
+Figures for `lre_compact` come from the release run `release-1.3`
+(runs/release-1.3.rst), which rebuilt all four levels from a clean checkout.
 Figures for `lre` and `lre_eco` come from the release run `release-1.2`
 (runs/release-1.2.rst), which rebuilt all three levels from a clean checkout
 and gave the same layouts and figures as `signoff-5` (runs/signoff-5.rst).
@@ -25,35 +30,37 @@ has one. Slack is at the slow corner (SS, 0.63 V,
 100 C) in functional mode, hold at the worst corner, with extracted
 parasitics and 5% OCV. The ECO level `lre_eco` shares the layout of `lre`,
 since the ECO changed no cell. `lre_1250` is timed against its own limits at
-800 ps, and its extraction carries the kit update's capacitance.
+800 ps, and its extraction carries the kit update's capacitance, as does that
+of `lre_compact`, which is timed against the limits of `lre` but for its die
+goal.
 
-| Target | Limit | `lre` | `lre_eco` | `lre_1250` |
-|---|---|---|---|---|
-| Core clock | 909 ps (800 ps for `lre_1250`), 30 ps setup and 10 ps hold uncertainty | setup +96.8 ps, hold +12.6 ps (FF) | setup +87.2 ps, hold +13.1 ps (FF) | setup +63.0 ps, hold +12.8 ps (FF) |
-| Hold margin for flat chip timing | goal `hold_slack_ns` at least +10 ps, every endpoint, both modes, every corner | +12.6 ps | +13.1 ps | +12.8 ps |
-| Setup kept for the ECO | at least +75 ps at SS in func (release 1.2) | +96.8 ps | +87.2 ps | not set |
-| Hold buffers and delay cells | aim at most 6,000 (release 1.2) | 2,980 (8,707 in release 1.0, run hold-census) | 2,980 | 8,539 |
-| Scan shift | 10 ns both clocks | setup +712.3 ps | setup +707.1 ps | setup +574.5 ps |
-| Header input delay (west) | 410 ps (360.8 ps) | met, +133.5 ps at the inputs (timed on sign-off's parasitics in a session of the project's own) | met | met, +68.5 ps at the inputs |
-| Copy output delay (east) | 455 ps (400.48 ps) | met, +147.3 ps at the functional outputs (the same) | met | met, +124.5 ps at the functional outputs |
-| Register port | 5 ns both ways | met | met | met |
-| First-copy latency, idle engine | at most 13 cycles, same for every push depth and bud flag; exactly 11 edges for `lre_1250` | 11 cycles (min 11, max 11, spread 0) | 11 | 11 (spread 0) |
-| First-copy latency with a register table access | 12 edges (specification), at most 13 | 12 (`test=access_latency`) | 12 | 12 |
-| Copy rate, groups of four or more copies | 2 copies per cycle | 2.000 | 2.000 | 2.000 |
-| SLVT share | at most 32% of instances | 0% | 0% | 8.5% (3,670 of 43,223) |
-| Static IR drop | at most 2% per rail | VDD 1.33%, VSS 1.04% | VDD 1.33%, VSS 1.04% | VDD 1.51%, VSS 1.16% |
-| Power on the workload, TT | none (SRAMs 3.0 and 2.0 mW, 3.41 and 2.28 mW at 800 ps) | 29.82 mW (SRAMs 25.06, logic and clock 4.82 by the census) | 29.86 mW | 33.95 mW (SRAMs 28.49) |
-| Standard-cell area | none (release 1.2: lower than release 1.0) | 5,832 um2 (6,271 in release 1.0) | 5,832 um2 | 6,335 um2 |
-| Outline (goal at RTL freeze) | die area at most 36,658 um2 | 36,658 um2, pins and macros as in release 1.0 (`make check-release-footprint`) | 36,658 um2 | 36,658 um2, every pin as in `lre` (`make check-footprint`) |
-| Utilization | 52% at the start | 51.7% at the floorplan, 54.2% final | same | 51.7% at the floorplan, 55.6% final |
-| Banned cells of the kit update | under 10% (frozen), none left (ECO, grade) | 0 | 0 | 0 |
-| ECO changes | no macro or pin moved, at most 25% of cells changed | | 0 cells changed (run signoff-5) | no ECO level |
-| Port register skew | 5% of the period or 30 ps | 19.5 ps (FF), 18.1 ps at SS | 19.5 ps (FF) | 8.1 ps (FF), 6.6 ps at SS |
-| Router markers, DRC, LVS | none | 0, 0 beyond stock, pass | 0, 0 beyond stock, pass | 0, 0 beyond stock, pass |
-| Size | about 50,000 instances (limit 100,000) | 29,364 synthesized; routed 37,435 logic cells and 43,812 instances without fill and decap | same | 29,038 synthesized; routed 43,223 logic cells and 49,600 instances without fill and decap |
-| Coverage | 90% of lines and branches | 100% lines, 99.0% branches | same | same |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | same | same |
-| Verdict | | **SIGNOFF PASS** | **SIGNOFF OPEN** (frozen check, `tool:` row) | **SIGNOFF PASS** |
+| Target | Limit | `lre` | `lre_eco` | `lre_1250` | `lre_compact` |
+|---|---|---|---|---|---|
+| Core clock | 909 ps (800 ps for `lre_1250`), 30 ps setup and 10 ps hold uncertainty | setup +96.8 ps, hold +12.6 ps (FF) | setup +87.2 ps, hold +13.1 ps (FF) | setup +63.0 ps, hold +12.8 ps (FF) | setup +25.6 ps, hold +13.0 ps (FF) |
+| Hold margin for flat chip timing | goal `hold_slack_ns` at least +10 ps, every endpoint, both modes, every corner | +12.6 ps | +13.1 ps | +12.8 ps | +13.0 ps |
+| Setup kept for the ECO | at least +75 ps at SS in func (release 1.2) | +96.8 ps | +87.2 ps | not set | not set (no ECO level) |
+| Hold buffers and delay cells | aim at most 6,000 (release 1.2) | 2,980 (8,707 in release 1.0, run hold-census) | 2,980 | 8,539 | 2,513 (aim at most 3,576, release 1.3) |
+| Scan shift | 10 ns both clocks | setup +712.3 ps | setup +707.1 ps | setup +574.5 ps | setup +675.1 ps |
+| Header input delay (west) | 410 ps (360.8 ps) | met, +133.3 ps at the inputs (timed on sign-off's parasitics in a session of the project's own) | met | met, +68.5 ps at the inputs | met, +132.9 ps at the inputs (the same) |
+| Copy output delay (east) | 455 ps (400.48 ps) | met, +168.5 ps at the functional outputs (the same) | met | met, +124.5 ps at the functional outputs | met, +164.6 ps at the functional outputs (the same) |
+| Register port | 5 ns both ways | met | met | met | met |
+| First-copy latency, idle engine | at most 13 cycles, same for every push depth and bud flag; exactly 11 edges for `lre_1250` | 11 cycles (min 11, max 11, spread 0) | 11 | 11 (spread 0) | 11 (spread 0) |
+| First-copy latency with a register table access | 12 edges (specification), at most 13 | 12 (`test=access_latency`) | 12 | 12 | 12 |
+| Copy rate, groups of four or more copies | 2 copies per cycle | 2.000 | 2.000 | 2.000 | 2.000 |
+| SLVT share | at most 32% of instances | 0% | 0% | 8.5% (3,670 of 43,223) | 0% |
+| Static IR drop | at most 2% per rail | VDD 1.33%, VSS 1.04% | VDD 1.33%, VSS 1.04% | VDD 1.51%, VSS 1.16% | VDD 1.20%, VSS 1.14% (bumps off centre, specification, Area derivative) |
+| Power on the workload, TT | none (SRAMs 3.0 and 2.0 mW, 3.41 and 2.28 mW at 800 ps) | 29.82 mW (SRAMs 25.06, logic and clock 4.82 by the census) | 29.86 mW | 33.95 mW (SRAMs 28.49) | 29.82 mW (logic and clock 4.817 by the census, aim at most `lre`'s 4.824) |
+| Standard-cell area | none (release 1.2: lower than release 1.0) | 5,832 um2 (6,271 in release 1.0) | 5,832 um2 | 6,335 um2 | 5,787 um2 |
+| Outline (goal at RTL freeze) | die area at most 36,658 um2 | 36,658 um2, pins and macros as in release 1.0 (`make check-release-footprint`) | 36,658 um2 | 36,658 um2, every pin as in `lre` (`make check-footprint`) | 29,631 um2 (goal at most 29,632), every edge's pin order and layers as in `lre` (`make LEVEL=lre_compact check-pin-order`) |
+| Utilization | 52% at the start | 51.7% at the floorplan, 54.2% final | same | 51.7% at the floorplan, 55.6% final | 65% at the start: 64.3% at the floorplan, 67% final |
+| Banned cells of the kit update | under 10% (frozen), none left (ECO, grade) | 0 | 0 | 0 | 0 |
+| ECO changes | no macro or pin moved, at most 25% of cells changed | | 0 cells changed (run signoff-5) | no ECO level | no ECO level |
+| Port register skew | 5% of the period or 30 ps | 19.5 ps (FF), 18.1 ps at SS | 19.5 ps (FF) | 8.1 ps (FF), 6.6 ps at SS | 12.8 ps |
+| Router markers, DRC, LVS | none | 0, 0 beyond stock, pass | 0, 0 beyond stock, pass | 0, 0 beyond stock, pass | 0, 0 beyond stock, pass |
+| Size | about 50,000 instances (limit 100,000) | 29,364 synthesized; routed 37,435 logic cells and 43,812 instances without fill and decap | same | 29,038 synthesized; routed 43,223 logic cells and 49,600 instances without fill and decap | same synthesized netlist; routed 36,655 logic cells and 41,556 instances without fill and decap |
+| Coverage | 90% of lines and branches | 100% lines, 99.0% branches | same | same | same |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | same | same | same |
+| Verdict | | **SIGNOFF PASS** | **SIGNOFF OPEN** (frozen check, `tool:` row) | **SIGNOFF PASS** | **SIGNOFF PASS** |
 
 The routed instance counts leave out filler and decap cells and count the
 6,368 tap cells and nine SRAMs. Standard-cell areas are summed from the LEF
@@ -70,6 +77,37 @@ for it, and `lre_eco` therefore reads SIGNOFF OPEN: the ECO level is **not
 signed off**. On release 1.0's layout, where the first form of the ECO's
 hold step added 3 buffers, the command's frozen check did run and passed (run
 eco-hold).
+
+## Release 1.3
+
+Release 1.3 is commit 6f88f54. It adds a fourth level, the area derivative
+`lre_compact`: the frozen RTL, testbench, clocks, modes, port budgets and hold
+floor of `lre` in a die of 157.68 x 187.92 um (29,631 um2, 19.2% less),
+laid out on the updated kit (specification, Area derivative). `lre`,
+`lre_eco` and `lre_1250` do not change. From a fresh clone with an empty build
+folder and an empty HOME, `make signoff SIGNOFF_ARGS=--record` rebuilt all four
+levels and ran the project's checks and the sign-off command on each (90
+minutes, exit 0), and `signoff run signoff/lre_compact.toml --release` ran after
+it (runs/release-1.3.rst).
+
+* Signed off: `lre_compact` with `SIGNOFF PASS` in `make signoff` and with
+  `--release`, at every target and goal (die area, hold floor, rate, latency,
+  spread), and `lre` and `lre_1250` as before, their final DEFs byte for byte
+  releases 1.2 and 1.1 (`make check-release-def` on each level).
+* Open: the ECO level `lre_eco`, `SIGNOFF OPEN` on the frozen check alone; the
+  check was run again with the command's current version and still refuses to
+  compare a layout with itself.
+* The derivative's floorplan pairs the macros across shared channels, keeps an
+  east column of 17.89 um for the lanes, holds the west-to-east wires to a
+  track budget over the lane stacks instead of a band, and places the chip's
+  bump array half a pitch off the die's centre (run compact-floorplan).
+  Against `lre` it has 2,513 hold buffers and delay cells (2,980), 4,817.4 uW
+  of logic and clock power on the workload (4,823.7 uW), setup +25.6 ps
+  (+96.8 ps) and hold +13.0 ps (+12.6 ps).
+* The last hold step's setup reading, 26 ps under sign-off on `lre`, was
+  traced to the router's reading of output budgets against a reference
+  register (tools/README.rst). The derivative's step sets those budgets as
+  sign-off reads them, and then reads setup as sign-off does.
 
 ## Release 1.2
 
@@ -167,24 +205,27 @@ tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants; the testbench at push depths 3, 4 and 5 with the pair rule; synthesis and the flow through placement with its gate; equivalence of the placed netlist; early sign-off; floorplan, Liberty, shift and reset checks, each with a bad input that must fail; the 1.25 GHz grade through placement with its gate, floorplan check and early sign-off |
+| `make ci` | the test command: lock, design, bench, coverage and mutants; the testbench at push depths 3, 4 and 5 with the pair rule; synthesis and the flow through placement with its gate; equivalence of the placed netlist; early sign-off; floorplan, Liberty, shift and reset checks, each with a bad input that must fail; the 1.25 GHz grade through placement with its gate, floorplan check and early sign-off; the area derivative through placement with its gate, early sign-off, and the floorplan and pin-order checks with their bad cases |
 | `make synth` | synthesis to build/lre/synth/lre.v |
 | `make LEVEL=lre_1250 TARGET` | any target of the frozen block for the 1.25 GHz grade instead, in build/lre_1250 |
+| `make LEVEL=lre_compact TARGET` | the same for the area derivative, in build/lre_compact |
+| `make LEVEL=lre_compact check-pin-order` | every edge's pin order and layers against those of `lre`, from release 1.0's footprint list (`check-pin-order-case` swaps two pins and must fail) |
+| `make global-route` | the layout to global route alone, to judge a floorplan before detailed routing |
 | `make place`, `cts`, `route`, `final`, `gds` | the layout stages, each rerun only when its inputs change |
 | `make views` | hand-off views of both levels in build/lre/views and build/lre_eco/views (GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF, SDC for func and shift), then the check of the timing views with its bad cases |
 | `make eco` | the kit update on run-time copies and the ECO stage on the routed database, to build/lre_eco |
 | `make check-footprint` | the grade's die and pins against those of `lre` (`check-footprint-case` moves one pin and must fail) |
-| `make check-release-def` | the final DEF of `lre` against release 1.2's checksum, and with `LEVEL=lre_1250` the grade's against release 1.1's |
+| `make check-release-def` | the final DEF of `lre` against release 1.2's checksum, with `LEVEL=lre_1250` the grade's against release 1.1's, and with `LEVEL=lre_compact` the derivative's against release 1.3's |
 | `make check-release-footprint` | the die, pins and macro places of `lre` against release 1.0's, from a list written from its final DEF (`check-release-footprint-case` moves one pin and must fail) |
 | `make hold-census` | every hold buffer of the routed layout by the endpoint class that it serves, with hold at FF with and without it in func and shift, and the workload's power by group (`hold-census-case` breaks one line of the power table and must fail) |
-| `make signoff` | every stage to GDS of `lre`, the ECO and `lre_1250`, the views, the project's own checks and the hold census, then the sign-off command on `lre`, `lre_eco` and `lre_1250` (`SIGNOFF_ARGS=--record` or `--release` is passed to it) |
+| `make signoff` | every stage to GDS of `lre`, the ECO, `lre_1250` and `lre_compact`, the views, the project's own checks and the hold census, then the sign-off command on all four levels (`SIGNOFF_ARGS=--record` or `--release` is passed to it) |
 
-`make signoff` took 73 minutes from a fresh clone of commit 162d24b with an
-empty build folder and an empty HOME (run release-1.2), and 67 minutes from
-one of 5629709 (run signoff-5). Both gave the same final DEFs, which are byte
-for byte those that the working build made from the same settings. `make ci`
-passed its 23 steps with an empty HOME in 607 s from a fresh clone of commit
-6a27409, and in 777 s from one of 7711b19, which ran beside a sign-off run.
+`make signoff` took 90 minutes from a fresh clone of commit 6f88f54 with an
+empty build folder and an empty HOME (run release-1.3, four levels), and 73
+minutes from one of 162d24b (run release-1.2, three levels). Each gave the
+final DEFs that the working build made from the same settings, byte for byte.
+`make ci` passed its 30 steps with an empty HOME in 766 s from a fresh clone of
+commit 8108e15.
 
 `build/` may be a link to a cache folder. Nothing in it is committed.
 
@@ -197,8 +238,8 @@ passed its 23 steps with an empty HOME in 607 s from a fresh clone of commit
 | tb/ | the self-checking testbench (twelve runs) |
 | tests/ | the scan shift and four-state reset benches, the push-depth top and pair-rule checker for the testbench, and bad inputs for the project's checks in tests/cases |
 | constraints/ | the SDC for the flow and both sign-off modes, at 909 ps or, for the grade, 800 ps |
-| flow/ | layout settings and hooks: outline, macros, pins, power grid, scan stitching, clock checks, the last hold repair on extracted wires, views; the grade's settings (lre_1250.mk) and its hold split at the encode trees |
-| designs/ | the design file of the 1.25 GHz grade (the frozen block's is design.json) |
+| flow/ | layout settings and hooks: outline, macros, pins, power grid, scan stitching, clock checks, the last hold repair on extracted wires, views; the grade's settings (lre_1250.mk) and its hold split at the encode trees; the derivative's settings (lre_compact.mk) and macro script |
+| designs/ | the design files of the 1.25 GHz grade and of the area derivative (the frozen block's is design.json) |
 | eco/ | the kit update, the ECO stage and its layout comparison |
 | scripts/ | the project's own checks and CI script |
 | signoff/ | the sign-off configuration and the specification's limits |
@@ -209,7 +250,9 @@ passed its 23 steps with an empty HOME in 607 s from a fresh clone of commit
 ## Open items
 
 * The ECO level is open on the frozen check (signoff/pending, a fault of the
-  sign-off command on an ECO that changes nothing). The ECO's hold step ran on
+  sign-off command on an ECO that changes nothing). The check was tried again
+  in release 1.3 with the command's current version (1.6d) and stopped the same
+  way. The ECO's hold step ran on
   a hold miss forced by a larger uncertainty and was timed by sign-off (run
   eco-hold), but no real kit change has needed it on release 1.2's layout, and
   its setup repair branch has run only in the older forced trial (eco-repair).
@@ -237,9 +280,22 @@ passed its 23 steps with an empty HOME in 607 s from a fresh clone of commit
 * The hold buffers of `lre` cost little power: the logic and clock power fell
   by 6.8 uW (0.14%), since the clock tree of the new placement came out 45
   cells larger, which was not traced further. `lre`'s last hold step reads
-  setup 26 ps under sign-off when it times OpenROAD's parasitics in the
-  router's timer, for a reason not traced; the step makes no setup decision.
+  setup 26 ps under sign-off, because the router reads the output budgets
+  against their reference register at its early arrival with reconvergence
+  credit (tools/README.rst). `lre` keeps the step as released, and only the
+  derivative sets those budgets as sign-off reads them. The router and
+  sign-off also time the multi-input AO and OA cells differently (up to 16 ps
+  of setup and 19 ps of hold on endpoints that are not the worst), which was
+  not traced.
+* `lre_compact` keeps +25.6 ps of setup at SS, at `scan_out[7]` in func, where
+  the last flop of chain 7 drives the north pin over a header buffer through
+  two BUFx2. Its functional paths keep more. Its logic and clock power is 6 uW
+  under that of `lre`, with the kit update's 10% more capacitance on M2 to M5,
+  and it takes that only at a placement density of 0.70 (run
+  compact-floorplan). Its header inputs carry 576 hold cells (458 in `lre`),
+  since their registers are clocked up to 28 ps after the reference register
+  of the input budget.
 * Port register skew of `lre` rose from 13.5 to 19.5 ps (FF; limit 45.5 ps)
   with the new placement.
-* The mutant survivor 109 and the R16 weakness above hold for the grade too,
-  since it is the same RTL and testbench.
+* The mutant survivor 109 and the R16 weakness above hold for the grade and
+  the derivative too, since they are the same RTL and testbench.
