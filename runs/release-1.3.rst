@@ -49,6 +49,11 @@ all four levels with their timing checks (0 of 16 figures beyond the
 tolerance at each corner), and the hold census of ``lre`` and
 ``lre_compact``. The goal on ``hold_slack_ns`` passed on every level.
 
+The commits after 6f88f54 change documents and records, and move the macro
+scripts' common part into one file and the updated-kit settings of the
+Makefile into one place (ac9650c). ``lre``, ``lre_1250`` and ``lre_compact``
+then rebuilt to the same final DEFs.
+
 The frozen check of ``lre_eco`` was run again with the command as it now is
 (1.6d) and stopped as in every release before (``frozen.start is the final
 layout itself``), so its pending ``tool:`` row stands.

@@ -108,6 +108,15 @@ it (runs/release-1.3.rst).
   traced to the router's reading of output budgets against a reference
   register (tools/README.rst). The derivative's step sets those budgets as
   sign-off reads them, and then reads setup as sign-off does.
+* Views: `make LEVEL=lre_compact views` writes the derivative's GDS, LEF,
+  netlist, Liberty and SPEF for SS, TT and FF and SDC for both modes in
+  build/lre_compact/views and checks the timing views. The integration notes
+  give its footprint, bump rule and figures.
+
+The commits after 6f88f54 change documents and records, and move the macro
+scripts' common part into one file and the updated-kit settings of the
+Makefile into one place (ac9650c), after which all three released levels
+rebuilt to the same final DEFs.
 
 ## Release 1.2
 
