@@ -11,8 +11,8 @@ layout re-closed on the late kit update. Figures below come from the whole
 sign-off run signoff-5 of both levels, from a clean checkout, on release 1.2's
 layout, whose hold repair was reworked (specification, Clock, Hold margin).
 The two levels share one layout, since the ECO changed no cell. The
-speed grade ``lre_1250`` has a layout of its own and is described in the last
-section.
+speed grade ``lre_1250`` and the area derivative ``lre_compact`` have layouts
+of their own and are described in the last two sections.
 
 Views
 =====
