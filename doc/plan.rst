@@ -845,7 +845,8 @@ layouts showed:
 * The last hold step sets the output budgets as sign-off reads them
   (``LRE_FINAL_HOLD_FIXED_OUTPUTS``) and runs again on the extracted result,
   up to three rounds (``LRE_FINAL_HOLD_ROUNDS``). Routing the nets of the first
-  round's cells had left five header inputs at +6.5 ps.
+  round's cells had left one header input at +6.5 ps and four more under the
+  step's 13 ps margin.
 
 =======================================  ==================  ==================
 Figure                                   ``lre``             ``lre_compact``

@@ -46,6 +46,6 @@ export LRE_FINAL_DONT_USE = 1
 # the last step read the outputs 26 ps low for setup and 15 ps low for hold at FF.
 # The step sets those budgets again as sign-off times them (flow/routed_repair.tcl).
 export LRE_FINAL_HOLD_FIXED_OUTPUTS = 1
-# Routing the repair's cells left five header inputs at 6.5 ps, so the repair runs
-# again on the extracted result
+# Routing the repair's cells left a header input at 6.5 ps and four more under the
+# margin, so the repair runs again on the extracted result
 export LRE_FINAL_HOLD_ROUNDS = 3

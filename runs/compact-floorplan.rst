@@ -70,7 +70,8 @@ output budgets as sign-off does (``LRE_FINAL_HOLD_FIXED_OUTPUTS``): the router
 times a budget's reference register at its early arrival with reconvergence
 credit, where sign-off takes its late arrival, so the step had read the
 outputs 26 ps low for setup and 15 ps low for hold. Hold at FF then came to
-+6.5 ps at five header inputs::
++6.5 ps at a header input, and the step read five header inputs under its
+13 ps margin::
 
     Startpoint: hdr_window[125] (input port clocked by core_clk)
     Endpoint: u_ingress.header[189]$_DFF_P_
@@ -79,7 +80,7 @@ outputs 26 ps low for setup and 15 ps low for hold. Hold at FF then came to
 
 The step had repaired every endpoint to 13 ps on its own reading, but routing
 the nets of its 531 cells moved the sibling loads of the header input nets,
-and the five fell back once the layout was extracted again.
+and those five fell back once the layout was extracted again.
 
 Run 3. The step runs again on the extracted result, up to three rounds, until
 a round changes nothing (``LRE_FINAL_HOLD_ROUNDS``). The second round added 8
