@@ -234,7 +234,7 @@ empty build folder and an empty HOME (run release-1.3, four levels), and 73
 minutes from one of 162d24b (run release-1.2, three levels). Each gave the
 final DEFs that the working build made from the same settings, byte for byte.
 `make ci` passed its 30 steps with an empty HOME in 766 s from a fresh clone of
-commit 8108e15.
+commit 8108e15, and in 670 s from one of dc2bb4f.
 
 `build/` may be a link to a cache folder. Nothing in it is committed.
 
