@@ -1,6 +1,7 @@
 """Hold-buffer census: the timing sessions of scripts/hold_census.tcl and sign-off's power table."""
 
 
+import fnmatch
 import math
 import os
 import statistics
@@ -16,11 +17,18 @@ UNCLASSIFIED = "unclassified"
 LINES = CLASSES + (SEVERAL, UNCLASSIFIED)
 ENDPOINT_CLASSES = CLASSES + (UNCLASSIFIED,)
 
+# Cells that serve hold, by instance name, as scripts/hold_census.tcl finds them. Among the
+# hold* instances the kit's HB* cells count as delay cells.
+HOLD_CELLS = (("hold*", "hold buffers"), ("fork_buffer_*", "fork buffers"))
+HOLD_PATTERNS = tuple(pattern for pattern, _ in HOLD_CELLS)
+DELAY_CELL = "HB*"
+KINDS = ("hold buffers", "delay cells", "fork buffers")
+
 # Power groups, as the timing session assigns them from the database
 POWER_GROUPS = (
     ("clock", "clock tree (clock buffers and inverters, clock gates)"),
     ("register", "registers (flops, synchronizers)"),
-    ("hold", "hold buffers (hold*)"),
+    ("hold", f"hold buffers, delay cells and fork buffers ({', '.join(HOLD_PATTERNS)})"),
     ("other", "other combinational"),
     ("sram", "SRAM macros (estimates from the specification)"),
     ("physical", "fill, decap and tap cells (no logic)"),
@@ -37,20 +45,21 @@ INSTANCE_COLUMNS = ("instance", "cell", "group", "area_um2")
 SESSION_COLUMNS = ("key", "value")
 
 METHOD = """\
-Each hold buffer (an instance named hold*) serves the timing endpoints that its output reaches
-through wires, further buffers and logic. Endpoints are classed, first match wins: sram (any pin
-of a fakeram* macro), reg_clk (capture clock reg_clk), scan (SI of an SDFH* flop), test (SE of an
-SDFH* flop or ICG* clock gate), header (D of a register that the header input ports hdr_valid,
-hdr_window*, hdr_desc* reach), functional (D of any other core_clk register), port (an output
-port with an output delay).
+Each cell that serves hold (an instance named PATTERNS: hold buffers, delay cells of the
+kit's HB* family, and fork buffers) serves the timing endpoints that its output reaches
+through wires, further buffers and logic. The census calls all of them buffers. Endpoints are
+classed, first match wins: sram (any pin of a fakeram* macro), reg_clk (capture clock reg_clk),
+scan (SI of an SDFH* flop), test (SE of an SDFH* flop or ICG* clock gate), header (D of a
+register that the header input ports hdr_valid, hdr_window*, hdr_desc* reach), functional (D of
+any other core_clk register), port (an output port with an output delay).
 
 Each mode is timed in its own session at FF (the kit's LVT, RVT and SLVT Liberty files and the
 two SRAM views) on wires extracted from the database with the level's rules, with propagated
 clocks and on-chip variation. Slacks are hold slacks in ps after the SDC's 10 ps uncertainty.
 
 Slack without buffers: over the endpoint's worst hold paths (PATHS of them, each through other
-pins), each path's slack less the delay of the hold-buffer stages on it (arrival at the buffer's
-output minus arrival at its input), the worst of these. Wires and loads are kept as they are.
+pins), each path's slack less the delay of the stages of those cells on it (arrival at the
+cell's output minus arrival at its input), the worst of these. Wires and loads are kept as they are.
 Skew: capture clock arrival at the endpoint's register (late) minus launch clock arrival at the
 start register (early), less the reconvergence pessimism that the check gives back; a path from
 an input port launches at the pin its input delay refers to. Slack at zero skew: slack without
@@ -122,6 +131,9 @@ def read_session(out_dir, mode):
             fail(f"{path}: no {key}")
     if facts["mode"] != mode:
         fail(f"{path}: mode {facts['mode']}, expected {mode}")
+    if tuple(facts.get("hold_cell_patterns", "").split()) != HOLD_PATTERNS:
+        fail(f"{path}: the session took hold cells as {facts.get('hold_cell_patterns', 'nothing')!r}, "
+             f"not {' '.join(HOLD_PATTERNS)}")
 
     path = os.path.join(folder, "endpoints.tsv")
     endpoints = {}
@@ -142,13 +154,14 @@ def read_session(out_dir, mode):
     buffers = {}
     for line, row in read_table(path, BUFFER_COLUMNS):
         name = row["buffer"]
-        if name in buffers or not name.startswith("hold"):
-            fail(f"{path} line {line}: {name!r} is listed twice or is no hold buffer")
+        if name in buffers or kind(name, row["cell"]) is None:
+            fail(f"{path} line {line}: {name!r} is listed twice or serves no hold")
         served = row["endpoints"].split()
         for end in served:
             if end not in endpoints:
                 fail(f"{path} line {line}: endpoint {end} of {name} is not in endpoints.tsv")
-        buffers[name] = {"cell": row["cell"], "area": number(path, line, row, "area_um2"), "endpoints": served}
+        buffers[name] = {"cell": row["cell"], "kind": kind(name, row["cell"]),
+                         "area": number(path, line, row, "area_um2"), "endpoints": served}
     served = {end for buffer in buffers.values() for end in buffer["endpoints"]}
     if served != set(endpoints):
         fail(f"{folder}: {len(set(endpoints) - served)} endpoints in endpoints.tsv are served by no buffer")
@@ -168,6 +181,16 @@ def read_session(out_dir, mode):
             fail(f"{path} line {line}: instance {row['instance']} listed twice")
         instances[row["instance"]] = (row["group"], number(path, line, row, "area_um2"))
     return {"facts": facts, "endpoints": endpoints, "buffers": buffers, "instances": instances}
+
+
+def kind(name, cell):
+    """Hold buffer, delay cell or fork buffer, by instance name and cell; None for any other instance."""
+    for pattern, label in HOLD_CELLS:
+        if fnmatch.fnmatchcase(name, pattern):
+            if label == "hold buffers" and fnmatch.fnmatchcase(cell, DELAY_CELL):
+                return "delay cells"
+            return label
+    return None
 
 
 def buffer_line(classes):
@@ -234,6 +257,7 @@ def summarize(members, records):
         cells[buffer["cell"]] = cells.get(buffer["cell"], 0) + 1
     return {
         "buffers": len(members),
+        "kinds": {name: sum(buffer["kind"] == name for buffer in members) for name in KINDS},
         "cells": cells,
         "area": sum(buffer["area"] for buffer in members),
         "free": sum(buffer["free"] for buffer in members),
@@ -312,14 +336,15 @@ def rst_table(header, rows):
 
 
 def mode_table(lines):
-    header = ("class", "buffers", "area um2", "endpoints", "not timed", "worst", "median", "worst w/o buf",
-              "worst w/o buf, 0 skew", "skew range", "need delay @0 skew", "recoverable (as is)",
+    header = ("class", "buffers", *KINDS, "area um2", "endpoints", "not timed", "worst", "median",
+              "worst w/o buf", "worst w/o buf, 0 skew", "skew range", "need delay @0 skew", "recoverable (as is)",
               "buffers free (as is)")
     rows = []
     for name in LINES + ("total",):
         line = lines[name]
         skew = "n/a" if line["skew"] is None else f"{line['skew'][0]:.1f} .. {line['skew'][1]:.1f}"
-        rows.append((name, line["buffers"], fmt(line["area"], 2), line["endpoints"], line["not_timed"],
+        kinds = [line["kinds"][kind_name] for kind_name in KINDS]
+        rows.append((name, line["buffers"], *kinds, fmt(line["area"], 2), line["endpoints"], line["not_timed"],
                      fmt(line["worst"]), fmt(line["median"]), fmt(line["worst_without"]),
                      fmt(line["worst_zero_skew"]), skew, line["needs_delay"],
                      f"{line['recoverable']} ({line['as_is']})", f"{line['free']} ({line['free_as_is']})"))
@@ -354,10 +379,12 @@ def mode_section(mode, session):
     total = lines["total"]
     facts = session["facts"]
     cells = ", ".join(f"{count} {cell}" for cell, count in sorted(total["cells"].items()))
+    kinds = ", ".join(f"{total['kinds'][name]} {name}" for name in KINDS)
     title = f"Mode {mode}"
     text = [title, "-" * len(title), ""]
-    text += [f"{total['buffers']} hold buffers ({cells}; {total['area']:.2f} um2) serve {total['endpoints']} "
+    text += [f"{total['buffers']} buffers ({kinds}; {total['area']:.2f} um2) serve {total['endpoints']} "
              f"endpoints, {total['endpoints'] - total['not_timed']} of them with a hold check in {mode}. "
+             f"Cells: {cells}. "
              f"Worst hold of the whole design in {mode}: {float(facts['worst_hold_ps']):.2f} ps "
              f"at ``{facts['worst_hold_endpoint']}``. Slacks and skews in ps.", ""]
     text += [mode_table(lines), ""]
@@ -392,8 +419,8 @@ def power_section(groups, table_total):
                  fmt(1e6 * leakage, 2), fmt(1e6 * group_total), fmt(100 * group_total / table_total)))
     text += [rst_table(("group", "instances", "area um2", "dynamic uW", "leakage uW", "total uW", "share %"), rows), ""]
     cell_area = sum(groups[group]["area"] for group in ("clock", "register", "hold", "other"))
-    text += [f"Standard-cell logic area {cell_area:.2f} um2, of which hold buffers "
-             f"{groups['hold']['area']:.2f} um2 ({100 * groups['hold']['area'] / cell_area:.1f} %). "
+    text += [f"Standard-cell logic area {cell_area:.2f} um2, of which hold buffers, delay cells and fork "
+             f"buffers {groups['hold']['area']:.2f} um2 ({100 * groups['hold']['area'] / cell_area:.1f} %). "
              f"The groups add up to {1e6 * group_total:.1f} uW, the table to {1e6 * table_total:.1f} uW. "
              "The leakage line is the sum of the groups' leakage, which their totals already hold; "
              "dynamic is internal plus switching power.", ""]
@@ -425,7 +452,8 @@ def main():
     text = ["Hold-buffer census", "==================", ""]
     text += [f"Database ``{facts.get('database', '?')}``, extraction rules ``{facts.get('rules', '?')}``, "
              f"constraints ``{facts.get('sdc', '?')}``, power ``{os.path.abspath(power_path)}``.", ""]
-    text += [METHOD.replace("PATHS", facts["paths_per_endpoint"]).replace("FLOOR", facts["hold_floor_ps"]), ""]
+    method = METHOD.replace("PATHS", facts["paths_per_endpoint"]).replace("FLOOR", facts["hold_floor_ps"])
+    text += [method.replace("PATTERNS", " or ".join(HOLD_PATTERNS)), ""]
     for mode in MODES:
         text += mode_section(mode, sessions[mode])
     for key, label in (("free", "Buffers free in both modes"),

@@ -1,5 +1,9 @@
 # Hold-buffer census of a routed database at FF, one mode a session
 
+# Cells that serve hold, by instance name: the hold buffers and delay cells of repair, and
+# the grade's fork buffers, which carry the hold delay of a header register's short loads
+set hold_cell_patterns {hold* fork_buffer_*}
+
 # Endpoint classes, first match wins:
 #   sram        any pin of a fakeram* macro
 #   reg_clk     any endpoint whose capture clock is reg_clk
@@ -56,6 +60,15 @@ proc row {channel args} {
 # Names as the timer gives them, without escapes, as sign-off's power table writes them
 proc name_of {object} {
   string map {\\ {}} [get_full_name $object]
+}
+
+proc serves_hold {name} {
+  foreach pattern $::hold_cell_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc instance_of_pin_name {name} {
@@ -138,18 +151,18 @@ set_operating_conditions -analysis_type on_chip_variation
 set worst_hold [sta::worst_slack_cmd min]
 step [format "constraints of %s read, worst hold %s ps" $mode [ps $worst_hold]]
 
-# Hold buffers and the endpoints each one serves. The walk goes forward from the
+# Hold cells and the endpoints each one serves. The walk goes forward from the
 # buffer's output through wires and any cell's delay arcs (further buffers and logic) and
 # stops at pins with a timing check and at output ports. It follows all arcs, also those
 # that the mode's case analysis switches off, so that every mode sees the same structure.
 set hold_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
+  if {[serves_hold [$inst getName]]} {
     lappend hold_buffers $inst
   }
 }
 if {![llength $hold_buffers]} {
-  error "no instance named hold* in $db_file"
+  error "no instance named [join $hold_cell_patterns " or "] in $db_file"
 }
 set dbu [$block getDbUnitsPerMicron]
 proc area_um2 {inst} {
@@ -175,7 +188,7 @@ foreach inst $hold_buffers {
   dict set buffer_ends $name [lsort -unique $ends]
 }
 set endpoints [dict keys $endpoint_objects]
-step "[llength $hold_buffers] hold buffers serve [llength $endpoints] endpoints"
+step "[llength $hold_buffers] hold cells ($hold_cell_patterns) serve [llength $endpoints] endpoints"
 
 # Hold paths of those endpoints.
 # Method for the slack without hold buffers: over the endpoint's worst hold paths
@@ -279,7 +292,7 @@ proc time_endpoints {count} {
       set name [name_of [$point pin]]
       set arrival [$point arrival]
       set inst [instance_of_pin_name $name]
-      if {[string match hold* $inst] && $previous ne "" && [lindex $previous 0] eq $inst} {
+      if {[serves_hold $inst] && $previous ne "" && [lindex $previous 0] eq $inst} {
         set buffer_delay [expr {$buffer_delay + $arrival - [lindex $previous 1]}]
         lappend buffers $inst
       }
@@ -431,7 +444,7 @@ close $buffer_table
 # Power groups and area of every instance, first match wins:
 #   sram      macros
 #   physical  cells without a Liberty view: fill, decap, taps
-#   hold      hold buffers (hold*)
+#   hold      hold cells (hold_cell_patterns)
 #   clock     clock gates, and buffers and inverters that drive a net of the clock network
 #   register  other sequential cells: flops, synchronizers
 #   other     other combinational cells
@@ -450,7 +463,7 @@ foreach inst [$block getInsts] {
     set group sram
   } elseif {$view eq "NULL"} {
     set group physical
-  } elseif {[string match hold* $name]} {
+  } elseif {[serves_hold $name]} {
     set group hold
   } elseif {[get_property $sta_inst is_clock_gate]} {
     set group clock
@@ -485,6 +498,7 @@ row $facts endpoints_changed_with_more_paths $moved
 row $facts verdicts_changed_with_more_paths $turned
 row $facts check_paths_per_endpoint $check_count
 row $facts hold_buffers [llength $hold_buffers]
+row $facts hold_cell_patterns $hold_cell_patterns
 row $facts endpoints [llength $endpoints]
 row $facts timed_endpoints [dict size $timing]
 row $facts hold_floor_ps $hold_floor_ps
