@@ -57,7 +57,8 @@ define stage_report
 endef
 
 .PHONY: floorplan place cts global-route route final gds views signoff early check-floorplan check-floorplan-case \
-  check-floorplan-compact-case check-pin-order check-pin-order-case hold-census hold-census-case check-release-footprint \
+  check-floorplan-compact-case check-pin-order check-pin-order-case hold-census hold-census-case timer-correlation \
+  timer-correlation-case check-release-footprint \
   check-release-footprint-case \
   check-targets check-targets-case check-views check-views-case check-views-sdc-case picture power-sources clean-layout
 
@@ -329,6 +330,52 @@ hold-census-case:
 	  > $(CENSUS_DIR)/case/census.log 2>&1
 	cat $(CENSUS_DIR)/case/census.log
 	grep -q "line 5000: leakage_w is" $(CENSUS_DIR)/case/census.log
+
+# Setup at the slow corner and hold at the fast one for every endpoint of the final layout, in
+# the router against sign-off, on sign-off's parasitics and on the last hold step's own
+# extraction. The libraries and LEFs are those that the flow gives its stages. The comparison
+# is build/$(LEVEL)/correlation/correlation.txt.
+CORRELATION_DIR = $(CURDIR)/build/$(LEVEL)/correlation
+CORRELATION_SIGNOFF = build/$(LEVEL)/correlation/signoff
+CORRELATION_FLOW_VALUE = $(ORFS) print-$(1) | sed -n 's/^$(1): //p'
+
+timer-correlation:
+	test -s $(LAYOUT_DIR)/final.odb
+	mkdir -p $(CORRELATION_DIR)
+	signoff run signoff/$(LEVEL).toml --only slack --out $(CORRELATION_SIGNOFF)
+	slow="$$($(call CORRELATION_FLOW_VALUE,SLOW_LIB_FILES))"; \
+	fast="$$($(call CORRELATION_FLOW_VALUE,FAST_LIB_FILES))"; \
+	lefs="$$($(call CORRELATION_FLOW_VALUE,TECH_LEF)) $$($(call CORRELATION_FLOW_VALUE,SC_LEF)) \
+	  $$($(call CORRELATION_FLOW_VALUE,ADDITIONAL_LEFS))"; \
+	if [ -z "$$slow" ] || [ -z "$$fast" ] || [ -z "$$(echo $$lefs)" ]; then echo "the flow gave no libraries or LEFs"; exit 1; fi; \
+	for parasitics in signoff step; do \
+	  LRE_DB=$(LAYOUT_DIR)/final.odb LRE_SDC=$(CURDIR)/$(SDC_FILE) LRE_PARASITICS=$$parasitics \
+	    LRE_OUT=$(CORRELATION_DIR)/router LRE_SLOW_LIBS="$$slow" LRE_FAST_LIBS="$$fast" \
+	    LRE_SPEF_SLOW=$(CURDIR)/$(CORRELATION_SIGNOFF)/parasitics/SS.spef \
+	    LRE_SPEF_FAST=$(CURDIR)/$(CORRELATION_SIGNOFF)/parasitics/FF.spef \
+	    LRE_EXTRACTOR=$(ECO_EXTRACTOR) LRE_LEFS="$$lefs" LRE_RC=$(LEVEL_SET_RC) LRE_RULES=$(LEVEL_RULES) \
+	    $(ROUTER) -threads $(NUM_CORES) -exit scripts/timer_correlation.tcl \
+	    > $(CORRELATION_DIR)/router_$$parasitics.log 2>&1 || { tail -20 $(CORRELATION_DIR)/router_$$parasitics.log; exit 1; }; \
+	  grep "^correlation" $(CORRELATION_DIR)/router_$$parasitics.log; \
+	done
+	python3 scripts/timer_correlation.py --signoff $(CORRELATION_SIGNOFF)/timing \
+	  --router sign-off-parasitics=$(CORRELATION_DIR)/router/signoff \
+	  --router step-extraction=$(CORRELATION_DIR)/router/step > $(CORRELATION_DIR)/correlation.txt
+	cat $(CORRELATION_DIR)/correlation.txt
+
+# The comparison must fail on a sign-off table with one slack that does not parse
+timer-correlation-case:
+	rm -rf $(CORRELATION_DIR)/case
+	for mode in func shift; do for corner in SS FF; do \
+	  mkdir -p $(CORRELATION_DIR)/case/$$mode/$$corner; \
+	  cp $(CORRELATION_SIGNOFF)/timing/$$mode/$$corner/sta.tsv $(CORRELATION_DIR)/case/$$mode/$$corner/; \
+	done; done
+	awk -F '\t' -v OFS='\t' '$$1 == "slack" && ++count == 100 {$$5 = $$5 "x"} {print}' \
+	  $(CORRELATION_SIGNOFF)/timing/func/SS/sta.tsv > $(CORRELATION_DIR)/case/func/SS/sta.tsv
+	! python3 scripts/timer_correlation.py --signoff $(CORRELATION_DIR)/case \
+	  --router sign-off-parasitics=$(CORRELATION_DIR)/router/signoff > $(CORRELATION_DIR)/case/correlation.log 2>&1
+	cat $(CORRELATION_DIR)/case/correlation.log
+	grep -q "func/SS/sta.tsv line [0-9]*: slack is '[0-9.-]*x'" $(CORRELATION_DIR)/case/correlation.log
 
 # lre keeps release 1.0's die, pins and macro places. The list was written from release
 # 1.0's final DEF by the same script (-write).
