@@ -58,8 +58,7 @@ endef
 
 .PHONY: floorplan place cts global-route route final gds views signoff early check-floorplan check-floorplan-case \
   check-floorplan-compact-case check-pin-order check-pin-order-case hold-census hold-census-case timer-correlation \
-  timer-correlation-case check-release-footprint \
-  check-release-footprint-case \
+  timer-correlation-case check-release-footprint check-release-footprint-case check-eco-release-def hold-floor-case \
   check-targets check-targets-case check-views check-views-case check-views-sdc-case picture power-sources clean-layout
 
 floorplan: synth layout-inputs
@@ -284,9 +283,9 @@ check-footprint-case:
 SIGNOFF_ARGS =
 OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-shift check-reset-x \
   check-eco check-eco-case views check-release-def check-release-footprint check-release-footprint-case \
-  hold-census hold-census-case
+  hold-census hold-census-case check-eco-release-def
 GRADE_CHECKS = check-placed check-floorplan check-targets check-shift check-reset-x views \
-  check-footprint check-footprint-case check-release-def
+  check-footprint check-footprint-case check-release-def hold-floor-case hold-census
 COMPACT_CHECKS = check-placed check-floorplan check-floorplan-compact-case check-pin-order check-pin-order-case \
   check-targets check-shift check-reset-x views check-release-def hold-census
 
@@ -406,6 +405,26 @@ endif
 
 check-release-def: final
 	sha256sum --check $(RELEASE_DEF_SUM)
+
+# The ECO sources the routed-repair script that the grade's last step shares, so its
+# DEF is held to release 1.2's as well
+check-eco-release-def: $(ECO_OUT)/final.odb
+	sha256sum --check runs/release-1.2-eco.def.sha256
+
+# The last hold step must fail when an endpoint stays under the floor: the grade's
+# routed layout read with 30 ps of hold uncertainty in place of 10
+HOLD_FLOOR_CASE = $(LAYOUT_DIR)/hold_floor_case
+flow_setting = $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIG) flow/config.mk | head -1)
+
+hold-floor-case: final
+	mkdir -p $(HOLD_FLOOR_CASE)
+	! LRE_DB=$(LAYOUT_DIR)/final.odb LRE_RULES=$(LEVEL_RULES) LRE_SDC=$(CURDIR)/tests/cases/hold_floor_uncertainty.sdc \
+	  LRE_EXTRACTOR=$(ECO_EXTRACTOR) LRE_LEFS='$(CENSUS_LEFS)' LRE_RC=$(LEVEL_SET_RC) LRE_OUT=$(HOLD_FLOOR_CASE) \
+	  LRE_MARGIN=$(call flow_setting,LRE_FINAL_HOLD_MARGIN) LRE_FLOOR=$(call flow_setting,LRE_FINAL_HOLD_FLOOR) \
+	  $(ROUTER) -threads $(NUM_CORES) -exit scripts/hold_floor_case.tcl > $(HOLD_FLOOR_CASE)/case.log 2>&1
+	grep "^final hold .*: worst" $(HOLD_FLOOR_CASE)/case.log
+	grep -c "under the margin$$" $(HOLD_FLOOR_CASE)/case.log
+	grep -q "FLW-0961.* hold under the floor of 10 ps after the last repair: func -.*, shift -" $(HOLD_FLOOR_CASE)/case.log
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

@@ -21,6 +21,11 @@ if {[info exists ::env(LRE_EXTRACTOR)] && $::env(LRE_EXTRACTOR) ne ""} {
   dict set options rc $::env(SET_RC_TCL)
 }
 
+# Setup slack that the repair keeps
+if {[info exists ::env(LRE_FINAL_SETUP_MARGIN)] && $::env(LRE_FINAL_SETUP_MARGIN) ne ""} {
+  dict set options setup_margin $::env(LRE_FINAL_SETUP_MARGIN)
+}
+
 # The final stage reads no dont-use list of its own
 if {[info exists ::env(LRE_FINAL_DONT_USE)] && $::env(LRE_FINAL_DONT_USE)} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -42,4 +47,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$changed == 0} {
     break
   }
+}
+
+# A round that changes nothing can still leave endpoints under the margin
+if {[info exists ::env(LRE_FINAL_HOLD_FLOOR)] && $::env(LRE_FINAL_HOLD_FLOOR) ne ""} {
+  check_hold_floor $::env(RCX_RULES) $::env(RESULTS_DIR)/final_hold.spef $::env(LRE_SDC) $::env(LRE_FINAL_HOLD_MARGIN) \
+    $::env(LRE_FINAL_HOLD_FLOOR) [expr {$rounds < 1}] $options
 }

@@ -6,16 +6,17 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 export LRE_GRADE = 1250
 
-# Release 1.1 settings
-# The grade keeps the repair and scan settings that it was released with, so that
-# a change made for the frozen block reaches it only where it is chosen here.
-export HOLD_SLACK_MARGIN = 22
-export SETUP_SLACK_MARGIN = 50
-export LRE_STITCH_ORDER = place
-export LRE_HOLD_CELLS =
-export LRE_ROUTE_HOLD_REPAIR =
-export LRE_FINAL_HOLD_MODES =
-export LRE_EXTRACTOR =
+# Hold method
+# From release 1.4 the grade takes the block's hold method (flow/config.mk): chains
+# stitched by clock gate, the kit's delay cells for hold repair alone, no hold repair on
+# global-route estimates, and the last repair per mode on extracted wires. The SLVT
+# delay cells stay out, since a delay cell gains nothing from a faster device.
+export LRE_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Setup repair keeps 75 ps in hand, as in the block. With release 1.1's 50 ps the
+# walker's queue registers came out of routing near 57 ps, and the last hold step
+# took one to 34 ps with a delay cell on its D pin (run grade-method).
+export SETUP_SLACK_MARGIN = 75
 
 # Libraries
 # SLVT serves every cell but those that the kit update bans, within 32% of the cells.
@@ -31,8 +32,15 @@ export LRE_CORE_SIZE = 170.64 205.20
 export LRE_HOLD_AFTER_FORK = 1
 
 # Final report
-# The last hold repair works on extracted wires and aims 3 ps over the chip's
-# 10 ps at FF (flow/final_hold.tcl).
-export LRE_FINAL_HOLD_MARGIN = 13
-# The flow clears its fill list before this stage, so the repair gets a copy
-export LRE_FINAL_FILL_CELLS = $(FILL_CELLS)
+# The last repair keeps the level's dont-use list and sets the output budgets as
+# sign-off times them (flow/routed_repair.tcl), in up to three rounds.
+export LRE_FINAL_DONT_USE = 1
+export LRE_FINAL_HOLD_FIXED_OUTPUTS = 1
+export LRE_FINAL_HOLD_ROUNDS = 3
+# Hold repair there keeps 65 ps of setup: release 1.1's +63.0 ps at sign-off, plus
+# the 1.5 ps by which the router reads setup above sign-off at worst (run
+# grade-correlation), rounded up.
+export LRE_FINAL_SETUP_MARGIN = 65
+# Endpoints still under the margin after the last round are listed, and any under
+# the chip's 10 ps fails the stage
+export LRE_FINAL_HOLD_FLOOR = 10

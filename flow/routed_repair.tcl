@@ -178,11 +178,16 @@ proc repair_extracted_hold {rules spef sdc margin markers fill_cells seed {optio
   if {$hold_cells ne ""} {
     unset_dont_use $hold_cells
   }
+  set setup_margin {}
+  if {[dict exists $options setup_margin] && [dict get $options setup_margin] ne ""} {
+    set setup_margin [list -setup_margin [dict get $options setup_margin]]
+  }
   foreach mode $modes {
     if {[llength $modes] > 1} {
       read_mode $sdc $mode $options
     }
-    repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning {*}$::env(LRE_ROUTED_HOLD_OPTIONS)
+    repair_timing -hold -hold_margin $margin {*}$setup_margin -skip_pin_swap -skip_gate_cloning \
+      {*}$::env(LRE_ROUTED_HOLD_OPTIONS)
   }
   if {$hold_cells ne ""} {
     set_dont_use $hold_cells
@@ -209,4 +214,37 @@ proc repair_extracted_hold {rules spef sdc margin markers fill_cells seed {optio
     read_mode $sdc flow
   }
   return [list $changed $nets]
+}
+
+# Hold at FF in every mode after the last repair. The repair can stop with endpoints
+# still under MARGIN, where padding them would take setup below its margin, so those
+# are listed, and any under FLOOR fails the stage. EXTRACT reads the wires again first.
+proc check_hold_floor {rules spef sdc margin floor extract {options {}}} {
+  set modes flow
+  if {[dict exists $options modes] && [dict get $options modes] ne ""} {
+    set modes [dict get $options modes]
+  }
+  if {$extract} {
+    read_extracted $rules $spef $options
+  }
+  set missed {}
+  foreach mode $modes {
+    read_mode $sdc $mode $options
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      puts [format "final hold %s: %s at %.1f ps, under the margin" $mode \
+        [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    set worst [worst_slack -min -corner fast]
+    puts [format "final hold %s: worst %.1f ps at FF, floor %.1f ps" $mode $worst $floor]
+    if {$worst < $floor} {
+      lappend missed [format "%s %.1f ps" $mode $worst]
+    }
+  }
+  if {$modes ne "flow"} {
+    read_mode $sdc flow
+  }
+  if {[llength $missed]} {
+    utl::error FLW 961 "hold under the floor of $floor ps after the last repair: [join $missed {, }]"
+  }
 }
