@@ -10,7 +10,8 @@ registers, the walker's credit, the pair rules, the crossing's wait after a
 core reset) were reviewed again in the same way, which gave R14 to R23. The
 plan of the 1.25 GHz speed grade was reviewed in the same way and gave SG1 to
 SG3, the plan of the hold work of release 1.2 gave HR1 to HR5, and the plan
-of the area derivative of release 1.3 gave CD1 to CD5. Each row gives the failing case as it was
+of the area derivative of release 1.3 gave CD1 to CD5, and the plan of the
+speed grade on the current hold method of release 1.4 gave GR1 to GR4. Each row gives the failing case as it was
 shown, its severity, what changed, and the test or run that covers it. Bench
 runs are named by their plusargs.
 
@@ -342,3 +343,55 @@ runs are named by their plusargs.
        M6 track.
      - ``make LEVEL=lre_compact check-pin-order`` (east edge 1,218 copy pins,
        order and layers as ``lre``) and the pin script's capacity line
+   * - GR1
+     - The ECO ends with the last hold step of ``flow/routed_repair.tcl``, the
+       script that the grade's new step changes. ``make signoff`` checks the
+       final DEFs of ``lre``, ``lre_compact`` and the grade, not that of
+       ``lre_eco``, so a change of the repair's options made for the grade
+       could change the ECO's layout unseen.
+     - blocks the checksum checks
+     - A release 1.2 checksum of ``lre_eco``'s final DEF, checked in
+       ``make signoff``. Every change in a shared script sits behind a
+       setting that only the grade's settings file sets.
+     - ``make check-eco-release-def`` in ``make signoff``, with
+       ``check-release-def`` of ``lre`` and ``lre_compact``
+   * - GR2
+     - The census counted the instances named ``hold*``. The grade's 460 or
+       so ``fork_buffer_*`` cells carry each header register's short loads
+       and serve hold too, so they would be counted in no class, and their
+       delay would stay in the header and SRAM classes' unrepaired slack,
+       which then read better than they are.
+     - misleading aim
+     - The census counts fork buffers with the hold buffers and delay cells,
+       takes their delay out of a class's unrepaired slack, and puts them in
+       the hold power group.
+     - run grade-census (``make LEVEL=lre_1250 hold-census`` on release
+       1.1's layout)
+   * - GR3
+     - The last step's hold repair kept no setup margin, while the router read
+       register paths through multi-input AO and OA cells up to 16 ps apart
+       from sign-off on ``lre``. A hold buffer on a path that the router reads
+       better than sign-off can take sign-off's setup below 0. A round that
+       changed nothing was also taken as convergence, so endpoints that the
+       repair refused stayed under the margin, and one under +10 ps would be
+       found only at sign-off.
+     - blocks sign-off after the longest stage
+     - The repair keeps a setup margin at least as large as the traced gap
+       (``LRE_FINAL_SETUP_MARGIN``). After the last round the step lists every
+       endpoint under its margin and fails the stage below +10 ps
+       (``LRE_FINAL_HOLD_FLOOR``).
+     - ``make LEVEL=lre_1250 hold-floor-case`` (30 ps of hold uncertainty
+       instead of 10 must fail), in ``make signoff``
+   * - GR4
+     - The 3 ps between the last step's 13 ps and the chip's 10 ps was set
+       from the worst endpoint alone (2.0 ps seen). On ``lre`` the router read
+       every output 26.6 ps under sign-off for setup and 15.4 ps for hold, and
+       about 1,100 register endpoints at FF by -19 to +8 ps, all of which can
+       move where the repair puts its cells.
+     - margin too thin, or hold cells wasted
+     - The router's timer is compared with sign-off's endpoint by endpoint on
+       release 1.1's layout, the AO and OA difference is traced to its cause,
+       and the step's margins come from that comparison. After the step its
+       readings are compared with sign-off's in each mode, and a gap over 3 ps
+       is traced.
+     - run grade-correlation (``make LEVEL=lre_1250 timer-correlation``)

@@ -868,3 +868,88 @@ byte. Setup is lower because ``scan_out[7]``, which takes the copy outputs'
 budget in func, is driven from the ingress area over header buffer 1 to its
 north pin. The drop stays under the 1.5% that we aimed at, so the chip keeps
 about 0.8% for its own grid.
+
+Speed grade on the current hold method
+======================================
+
+Release 1.1 built ``lre_1250`` with the hold method of its time: repair to
+22 ps on estimated wires at the clock tree and again at global route, a last
+repair on the router's own extraction in the flow's constraints alone, and no
+dont-use list in the final stage. That layout carries 8,539 hold buffers and
+delay cells and 6,335 um2 of standard cells (run signoff-4), against 2,980 and
+5,832 um2 in ``lre`` and 2,513 and 5,787 um2 in ``lre_compact``. Release 1.4
+lays the grade out again with the method that those two levels were released
+with.
+
+What stays
+----------
+
+The frozen RTL at ``PUSH_DEPTH`` = 5, the testbench (run at
+``+period_ns=0.8``), the updated kit, core_clk at 800 ps, the grade's limits and
+budgets (see Speed grade 1.25 GHz), the outline, every pin and every macro
+place. ``make check-footprint`` compares the grade's pins with those of
+``lre``. Hold delay after the fork (SG3) stays, since the fork keeps hold
+delay off the stems of the SEC-DED encode trees, which are the grade's longest
+paths.
+
+The final DEFs of ``lre`` and ``lre_eco`` stay release 1.2's and that of
+``lre_compact`` release 1.3's, byte for byte. The ECO sources the same
+routed-repair script as the last hold step, so ``make signoff`` now checks
+``lre_eco``'s DEF against a release 1.2 checksum too (GR1). Every change in a
+shared script sits behind a setting that only ``flow/lre_1250.mk`` sets, with
+today's behaviour as the default. The grade's own DEF changes on purpose and
+gets a release 1.4 checksum.
+
+Method
+------
+
+=========================================  ======================  ======================
+Setting                                    Release 1.1             Release 1.4
+=========================================  ======================  ======================
+Scan chain order                           place                   clock gate, then place
+Hold margin at the clock tree              22 ps, buffers          13 ps, delay cells (LVT, RVT)
+Hold repair at global route                22 ps                   none
+Last repair, wires                         router's extraction     OpenROAD's extraction
+Last repair, constraints                   flow's (scan_en free)   func, then shift
+Last repair, output budgets                against the register    as sign-off reads them
+Last repair, dont-use list                 none                    the level's
+Last repair, setup margin                  0                       ``LRE_FINAL_SETUP_MARGIN``
+Last repair, rounds                        1                       up to 3
+Hold floor after the last round            none                    +10 ps, or the stage fails
+=========================================  ======================  ======================
+
+The kit's SLVT delay cells stay out of hold repair. A delay cell is chosen for
+its delay per area, and an SLVT one only adds leakage.
+
+Two settings are new. Hold repair on a routed database can take setup slack,
+and the router's setup reading differs from sign-off's on register paths
+through the multi-input AO and OA cells (16 ps on ``lre``). The repair
+therefore keeps a setup margin at least as large as that gap, measured on the
+grade (GR3, run grade-correlation). A round that changes nothing is not
+convergence when endpoints stay under the 13 ps margin, for example where
+padding them would take setup below its margin. The step then lists them and
+fails the stage if any is under the chip's +10 ps (``LRE_FINAL_HOLD_FLOOR``).
+``make LEVEL=lre_1250 hold-floor-case`` reads the routed grade with 30 ps of
+hold uncertainty instead of 10, and the check must fail there.
+
+Before any setting changed, the release 1.1 layout was counted by the hold
+census (run grade-census), with the grade's fork buffers among the cells that
+serve hold (GR2), and the router's timer was compared with sign-off's endpoint
+by endpoint (run grade-correlation, GR4). After the step, its setup and hold
+readings are compared with sign-off's in each mode. A gap over 3 ps is traced
+to its cause and fixed or listed, and never absorbed by a larger margin.
+
+Aims
+----
+
+* At most 3,576 hold buffers, delay cells and fork buffers, which is the
+  2,980 hold cells of ``lre`` plus 20%.
+* Standard-cell area, and logic and clock power on the workload at TT, below
+  release 1.1's.
+* Setup at SS no lower than release 1.1's +63.0 ps, and VDD drop no higher
+  than its 1.51%.
+
+Every target of the grade is held as before: SIGNOFF PASS with hold at least
++10 ps in both modes and every corner, setup at least 0 at SS, the port budgets
+and register skew, IR at most 2% a rail, SLVT at most 32%, no banned cell, and
+pins and macros as in ``lre``.
