@@ -400,7 +400,7 @@ RELEASE_DEF_SUM = runs/release-1.2.def.sha256
 else ifeq ($(LEVEL),lre_compact)
 RELEASE_DEF_SUM = runs/release-1.3-compact.def.sha256
 else
-RELEASE_DEF_SUM = runs/release-1.1.def.sha256
+RELEASE_DEF_SUM = runs/release-1.4-grade.def.sha256
 endif
 
 check-release-def: final

@@ -78,7 +78,16 @@ Run                         Stage reached                WNS           TNS  Hold
 ``release-1.3`` (lre_1250)  GDS, whole sign-off, PASS    +63.0         0    +12.8 (FF)    137       0      19,464 (56%)
 ``release-1.3``             GDS, whole sign-off and      +25.6         0    +13.0 (FF)    30        0      18,843 (67%)
 (lre_compact)               release, PASS
+``grade-method`` 1          GDS, sign-off slack run      +34.2         0    +12.7 (FF)    \-        0      \-
+``grade-method`` 2          GDS, slack, power, IR and    +71.7         0    +11.9 (FF)    78        0      18,950 (54%)
+                            electrical run
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
+
+The ``grade-method`` runs lay out ``lre_1250`` again with the hold method of
+``lre`` (release 1.4), against 800 ps and the updated kit. Run 1 kept release
+1.1's setup margins and lost setup to the last hold step, run 2 is the
+layout that release 1.4 takes. Runs grade-census and grade-correlation
+measured release 1.1's layout of the grade and built nothing.
 
 ``release-1.3`` is the release run of commit 6f88f54 (``make signoff`` on all
 four levels and ``--release`` on ``lre_compact``). ``lre``, ``lre_eco`` and
