@@ -394,4 +394,6 @@ runs are named by their plusargs.
        and the step's margins come from that comparison. After the step its
        readings are compared with sign-off's in each mode, and a gap over 3 ps
        is traced.
-     - run grade-correlation (``make LEVEL=lre_1250 timer-correlation``)
+     - run grade-correlation (``make LEVEL=lre_1250 timer-correlation`` on
+       release 1.1's layout), and the step against sign-off in run
+       grade-method (no gap over 3 ps)

@@ -223,53 +223,62 @@ take 51.2 ns.
 The SRAMs' power scales with the clock, so the grade counts 3.41 mW for each
 256x128 and 2.28 mW for each 64x256, 28.43 mW for the nine SRAMs.
 
-The figures below come from the whole sign-off run signoff-4 of the grade,
-from a clean checkout. Its layout uses SLVT cells, which ``lre`` does not, and
-its extraction carries the kit update's capacitance.
+From release 1.4 the grade is laid out with the hold method of ``lre``
+(specification, Speed grade on the current hold method). The figures below
+come from sign-off of its release 1.4 layout (runs grade-method, run 2, and
+release-1.4, which rebuilt it byte for byte). Its layout uses SLVT cells,
+which ``lre`` does not, and its extraction carries the kit update's
+capacitance. The port figures and the clock arrivals at the flops were read on
+sign-off's own parasitics and constraints in a timing session of the
+project's own, which gives sign-off's worst slacks exactly.
 
-=========================================  ====================  ====================
-Figure                                     lre (signoff-5)       lre_1250 (signoff-4)
-=========================================  ====================  ====================
-Power on the workload, TT                  29.82 mW              33.95 mW
-of which the nine SRAMs                    25.06 mW              28.49 mW
-Static IR drop, VDD                        1.33%                 1.51%
-Static IR drop, VSS                        1.04%                 1.16%
-Share of the 2% left for the chip          about 0.7%            about 0.5%
-Hold at FF, inputs (worst)                 +12.6 ps              +12.8 ps
-Hold at FF, functional outputs (worst)     +36.6 ps or more      +42.4 ps
-Setup at SS, header inputs                 +133.3 ps             +68.5 ps
-Setup at SS, functional outputs            +168.5 ps             +124.5 ps
-SLVT share of the standard cells           0%                    8.5% (3,670)
-Logic cells, routed                        37,435                43,223
-=========================================  ====================  ====================
+=========================================  ====================  ====================  ====================
+Figure                                     lre (signoff-5)       lre_1250, 1.1         lre_1250, 1.4
+=========================================  ====================  ====================  ====================
+Power on the workload, TT                  29.82 mW              33.95 mW              33.88 mW
+of which the nine SRAMs                    25.06 mW              28.49 mW              28.49 mW
+of which the clock tree                    1.69 mW               1.96 mW               1.90 mW
+Static IR drop, VDD                        1.33%                 1.51%                 1.50%
+Static IR drop, VSS                        1.04%                 1.16%                 1.14%
+Share of the 2% left for the chip          about 0.7%            about 0.5%            about 0.5%
+Hold at FF, inputs (worst)                 +12.6 ps              +12.8 ps              +11.9 ps
+Hold at FF, functional outputs (worst)     +36.6 ps or more      +42.4 ps              +38.1 ps
+Setup at SS, header inputs                 +133.3 ps             +68.5 ps              +71.7 ps
+Setup at SS, functional outputs            +168.5 ps             +124.5 ps             +160.1 ps
+SLVT share of the standard cells           0%                    8.5% (3,670)          14.6% (5,407)
+Hold buffers, delay cells, fork buffers    2,980                 8,539 and 462         2,382 and 461
+=========================================  ====================  ====================  ====================
 
-The grade's worst input for hold is ``hdr_window[19]`` into the ingress spare
-register, and its worst functional output is ``copy0_header[256]``. For
-``lre`` sign-off's worst output is ``scan_out[3]``, so the functional outputs
-keep at least its +36.6 ps, and its setup figures at the header inputs and the
-functional outputs were read on sign-off's parasitics in a timing session of
-the project's own. The grade keeps release 1.1's hold flow and its 8,539 hold
-buffers (specification, Speed grade 1.25 GHz). The setup figures are
-against the grade's own budgets (360.8 ps in, 400.48 ps out). The power is
-higher mainly because the SRAMs count at 800 ps, and the drop grows with it, so
-the chip keeps about 0.5% of the supply for its own grid, bumps and package
-where an engine of this grade sits.
+The grade's worst input for hold is ``hdr_window[6]`` into the ingress spare
+register, and its worst output is ``copy0_header[142]``, a functional one.
+Func and shift give the same port figures. For ``lre`` sign-off's worst output
+is ``scan_out[3]``, so its functional outputs keep at least +36.6 ps. Its worst header input for setup is ``hdr_valid`` into
+the ingress input clock gate's enable, and the worst into a flop keeps
++92.6 ps. The setup figures are against the grade's own budgets (360.8 ps in,
+400.48 ps out). The power is higher than that of ``lre`` mainly because the
+SRAMs count at 800 ps, and the drop grows with it, so the chip keeps about
+0.5% of the supply for its own grid, bumps and package where an engine of
+this grade sits. The hold cells are those of the census (run grade-method),
+most of them the kit's HB1xp67 delay cells, on the SRAM data pins, the header
+registers and the scan links. Note that the inputs keep 1.9 ps over the 10 ps
+floor (the last hold step reads them 1.3 ps higher than sign-off, run
+grade-method).
 
 Insertion delay, from the clock pin to the registers, midway between early and
-late with the 5% OCV:
+late with the 5% OCV, for release 1.4:
 
 ======  ===========================  ===========================
 Corner  core_clk (7,564 flops)       reg_clk (87 flops)
 ======  ===========================  ===========================
-SS      265.0 ps (258.0 to 272.8)    154.9 ps (152.5 to 160.0)
-TT      193.7 ps (185.6 to 201.1)    109.8 ps (107.7 to 114.3)
-FF      153.6 ps (144.1 to 161.8)    84.5 ps (82.2 to 88.7)
+SS      273.4 ps (264.1 to 282.9)    155.5 ps (153.4 to 159.7)
+TT      200.1 ps (191.3 to 209.0)    110.2 ps (108.6 to 114.0)
+FF      158.9 ps (148.5 to 168.2)    84.6 ps (82.8 to 87.6)
 ======  ===========================  ===========================
 
-The core_clk means are 2.5 to 3.1 ps earlier than those of ``lre`` in
-release 1.2, and the reg_clk means 4.3 to 10.5 ps later, since the register
-tree was built anew on the updated kit. A chip that takes this grade closes its timing with the
-grade's own views.
+The core_clk means are 5.3 to 8.4 ps later than in release 1.1 (265.0, 193.7
+and 153.6 ps), and the reg_clk means within 0.6 ps, since the tree was built
+again on the new placement. A chip that takes this grade closes its timing
+with the grade's own views, written again for release 1.4.
 
 Area derivative lre_compact
 ===========================

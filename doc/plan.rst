@@ -593,15 +593,12 @@ restructure inside a pipeline stage, it goes behind a define that only the
 grade's design file sets. Every check then reads the same variant, and ``lre``
 rebuilds unchanged.
 
-The grade includes the layout settings of ``lre``, and every setting that the
-hold work of release 1.2 changed (repair margins, chain order, delay cells,
-global route's hold repair, the last step's modes and extraction) is pinned in
-``flow/lre_1250.mk`` to release 1.1's value. ``make signoff`` checks that the
-grade rebuilds to release 1.1's final DEF byte for byte, and that ``lre``
-rebuilds to release 1.2's (release 1.0's checksum stays in runs/ as a record).
-The flow's final stage, where the grade's last hold step runs, sets no
-dont-use list, and in release 1.1 that step put two HB1xp67 cells in, which routed with no
-marker and are the delay cells that ``lre`` now uses.
+The grade includes the layout settings of ``lre``. Up to release 1.3 every
+setting that the hold work of release 1.2 changed was pinned in
+``flow/lre_1250.mk`` to release 1.1's value, and the grade rebuilt to release
+1.1's final DEF byte for byte. From release 1.4 it takes the hold method of
+``lre`` (see Speed grade on the current hold method), and ``make signoff``
+checks its final DEF against release 1.4's checksum.
 
 Budgets
 -------
@@ -705,7 +702,9 @@ therefore ends with a hold repair on extracted wires, with the constraints read
 again on the extracted tree, to 13 ps at FF, which leaves 3 ps for the
 difference between that step's timing and sign-off's (2.0 ps seen). It adds a
 few hold buffers and routes only their nets again. The layout then gives
-+63.0 ps of setup at SS and +12.8 ps of hold at FF (run grade-hold).
++63.0 ps of setup at SS and +12.8 ps of hold at FF (run grade-hold). This was
+the grade's flow up to release 1.3, and release 1.4 replaced it (see Speed
+grade on the current hold method).
 
 Area derivative ``lre_compact``
 ===============================
@@ -953,3 +952,46 @@ Every target of the grade is held as before: SIGNOFF PASS with hold at least
 +10 ps in both modes and every corner, setup at least 0 at SS, the port budgets
 and register skew, IR at most 2% a rail, SLVT at most 32%, no banned cell, and
 pins and macros as in ``lre``.
+
+As built
+--------
+
+Two layouts were built and timed by sign-off (run grade-method). The first
+took the method with release 1.1's setup margins, 50 ps in setup repair and
+20 ps in the last hold repair. Setup came out of routing at +57.5 ps, and the
+last step put a delay cell on the D pin of a walker queue register, whose
+long path from the group word through the SEC-DED tree shares that pin with
+the register's short hold paths, so sign-off read +34.2 ps. The second keeps
+75 ps in setup repair, as ``lre`` does, and 65 ps in the last hold repair,
+which is release 1.1's +63.0 ps plus the 1.5 ps by which the router reads
+setup above sign-off at worst (run grade-correlation). Its last step found 751
+endpoints under 13 ps, left four at +11.0 ps after routing its cells, and took
+them to the margin in a second round.
+
+=======================================  ==================  ==================
+Figure                                   Release 1.1         Release 1.4
+=======================================  ==================  ==================
+Setup at SS, func                        +63.0 ps            +71.7 ps
+Hold at FF, worst of both modes          +12.8 ps            +11.9 ps
+Hold buffers, delay cells, fork buffers  8,537, 2, 462       50, 2,332, 461
+Standard-cell area                       6,335 um2           5,863 um2
+Logic and clock power, workload at TT    5,524.9 uW          5,445.2 uW
+IR drop, VDD and VSS                     1.51%, 1.16%        1.50%, 1.14%
+SLVT share                               8.5%                14.6%
+=======================================  ==================  ==================
+
+The figures of release 1.4 are those of run grade-method (run 2), whose
+layout the release run rebuilt byte for byte. The hold cells now sit where
+the census finds the need, on the SRAM data pins and the header registers
+(run grade-census against the census of run 2). The setup repair at 75 ps
+swaps more cells to SLVT, which costs 24 uW of leakage, and the drop on VDD
+keeps its 1.5% because the SRAMs count at 800 ps.
+
+The router's timer and sign-off's agree on the step's worst readings within
+2.2 ps in both modes. Two terms differ by more on other endpoints (run
+grade-correlation). The router times tied inputs of the AO and OA cells as
+switching together, which reads their paths lower on both sides, so the step
+pads a few endpoints more than sign-off needs. The kit's FF view of the RVT
+XOR and XNOR cells loses a timing group when the slow corner is read in the
+same session, which reads their paths up to about 10 ps higher for hold. On
+the release layout no such endpoint comes within 8 ps of the margin.
