@@ -81,7 +81,19 @@ Run                         Stage reached                WNS           TNS  Hold
 ``grade-method`` 1          GDS, sign-off slack run      +34.2         0    +12.7 (FF)    \-        0      \-
 ``grade-method`` 2          GDS, slack, power, IR and    +71.7         0    +11.9 (FF)    78        0      18,950 (54%)
                             electrical run
+``release-1.4`` (lre)       GDS, whole sign-off, PASS    +96.8         0    +12.6 (FF)    47        0      18,962 (54%)
+``release-1.4`` (lre_eco)   ECO GDS, whole sign-off,     +87.2         0    +13.1 (FF)    \-        0      18,962 (54%)
+                            OPEN (frozen)
+``release-1.4``             GDS, whole sign-off and      +71.7         0    +11.9 (FF)    78        0      18,950 (54%)
+(lre_1250)                  release, PASS
+``release-1.4``             GDS, whole sign-off, PASS    +25.6         0    +13.0 (FF)    30        0      18,843 (67%)
+(lre_compact)
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
+
+``release-1.4`` is the release run of commit 60e7739 (``make signoff`` on all
+four levels and ``--release`` on ``lre_1250``). ``lre``, ``lre_eco`` and
+``lre_compact`` rebuilt byte for byte to releases 1.2, 1.2 and 1.3, and the
+grade to run grade-method's run 2.
 
 The ``grade-method`` runs lay out ``lre_1250`` again with the hold method of
 ``lre`` (release 1.4), against 800 ps and the updated kit. Run 1 kept release

@@ -29,20 +29,20 @@ lre_1250,bench_first_copy_latency_max,11
 lre_1250,bench_first_copy_latency_min,11
 lre_1250,bench_stream_end_ns,18403.2
 lre_1250,bench_stream_start_ns,17500
-lre_1250,cell_area_um2,6334.81
+lre_1250,cell_area_um2,5863.04
 lre_1250,core_area_um2,35015.3
 lre_1250,die_area_um2,36657.6
 lre_1250,excepted_endpoints,340
 lre_1250,exceptions,13
 lre_1250,first_copy_latency_spread,0
-lre_1250,hold_slack_ns,0.012808
+lre_1250,hold_slack_ns,0.011877
 lre_1250,max_delays_ns,0.8
 lre_1250,period_ns,0.8
-lre_1250,power_mw,33.9549
-lre_1250,setup_slack_ns,0.062975
+lre_1250,power_mw,33.8752
+lre_1250,setup_slack_ns,0.071694
 lre_1250,synth_cells,29038
 lre_1250,timed_endpoints,36259
-lre_1250,wire_length_um,477429
+lre_1250,wire_length_um,473135
 lre_compact,bench_access_first_copy_latency_max,12
 lre_compact,bench_access_first_copy_latency_min,11
 lre_compact,bench_copy_rate,2
