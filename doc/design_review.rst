@@ -179,7 +179,7 @@ runs are named by their plusargs.
    * - R23
      - STATUS idle, the ring count and the unnamed addresses in the decoded range had no definition.
      - open outcome
-     - Defined in the register table.
+     - Defined in the interface description, under the register table.
      - ``test=registers``
    * - SG1
      - The grade's plan let it spend the two spare cycles of the latency

@@ -57,9 +57,8 @@ The copy ports are valid-only: egress queuing never stalls the engine.
 ``copyN_desc`` are valid in that cycle. When both lanes are valid, lane 0
 carries the older copy. When only one copy leaves in a cycle it is on lane 0.
 Header and descriptor keep their last values while valid is low, and are
-unknown after power-up until the first copy. During a core reset they hold from
-the third edge on. A copy built at the second edge of the reset can load them
-there without leaving, since its valid is masked from the third edge.
+unknown after power-up until the first copy. During a core reset they can load
+for the last time at the second edge, with valid low, and then hold (see Resets).
 
 Register port
 -------------
@@ -114,7 +113,9 @@ the lanes can still leave up to four cycles later. The ECC counters saturate at
 0xFFFF and any write clears the register. All
 registers reset to zero with the core, apart from ID and TBL_DATA0 to
 TBL_DATA3. These keep their contents through a core reset and are unknown after
-power-up until they are written or loaded by a table read.
+power-up until they are written or loaded by a table read. Bits outside the
+listed fields read zero. Addresses 0x00C, 0x028 and 0x02C name no register:
+reads return zero and writes are ignored.
 
 Table access
 ------------
@@ -172,7 +173,9 @@ ERR_INJECT written while headers stream in               acts on the first heade
                                                           after the core performs the ERR_INJECT write
 counter write and an error in the same cycle             the clear wins; the error is lost
 two copies and a COPY_COUNT write in the same cycle      the clear wins
-header offered while the ring is full                    ``hdr_ready`` stays low until a slot is freed
+header offered while the ring is full                    ``hdr_ready`` stays low until a slot is freed,
+                                                          and rises at the edge of the ring read that
+                                                          frees it
 core reset with a request pending, not yet served        served once after the reset ends
 core reset after the core served the request             the transfer may still complete, with its
                                                           true data, up to three reg_clk cycles after the
@@ -184,7 +187,8 @@ core reset after the core served the request             the transfer may still 
                                                           of a register returns its value after the
                                                           reset); ``reg_ack`` can then fall while
                                                           ``reg_req`` is still high
-register reset with a request pending                    ``reg_ack`` is low during the reset; whether the
+register reset with a request pending                    ``reg_ack`` is low from the fourth reg_clk edge
+                                                          of the reset (see Resets); whether the
                                                           core served the request is not visible; a
                                                           request still held on ``reg_req`` when the
                                                           reset ends is taken as a new one and served
@@ -200,9 +204,12 @@ Resets
 A reset must be held low for at least 50 ns with both clocks running. It takes
 effect two cycles of its own clock after the port falls. Counting core_clk
 edges after ``core_rst_n`` falls, the second edge is the last at which a header
-can be taken or a copy can leave. From the third edge on, ``hdr_ready`` and the
-copy valids are low and the copy headers and descriptors hold. After the port
-rises,
+can be taken or a copy can leave. Here an edge is the one at which the receiver
+samples: ``hdr_ready`` and the copy valids are low at the third edge after the
+fall and later, and the copy headers and descriptors load for the last time at
+the second edge. ``reg_ack`` can still be high at the third reg_clk edge after
+``reg_rst_n`` falls, also for a request dropped as the reset fell, and is low
+from the fourth. After the port rises,
 the logic leaves reset two cycles later. ``hdr_ready`` rises at the third
 core_clk edge after the rise, so the first header is taken at the fourth. A
 request held on ``reg_req`` is taken at the third reg_clk edge after the rise.

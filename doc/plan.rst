@@ -72,7 +72,8 @@ Code           data bits   check  memory       use
 A 128-bit table word holds entry ``2w`` in bits 63:0 and entry ``2w+1`` in bits
 127:64. Unused data bits are written as zero and are covered by the code like
 every other data bit, so one flip there is corrected and two make the entry
-uncorrectable.
+uncorrectable. The engine encodes TBL_DATA as written, so software writes
+unused data bits as zero.
 
 Group entry
 -----------
@@ -312,7 +313,8 @@ running at a slightly lower rate. A write is complete, and later reads of that
 memory see it, before the register write is acknowledged. A lookup that was
 issued before the write uses the old entry. Each entry is read whole, old or new.
 Software changes a group by writing the new branch list and stacks first and
-the group entry last.
+the group entry last. The old list and stacks can be overwritten once STATUS
+reads idle after the group entry write.
 
 Clocks, resets and modes
 ========================
