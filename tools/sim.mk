@@ -1,4 +1,4 @@
-# Simulation (poppy): scan shift through the placed chains, four-state reset, the testbench at each push depth
+# Simulation (poppy): scan shift through the placed and the hand-off netlists, four-state reset, the testbench at each push depth
 
 POPPY ?= poppy
 SIM_THREADS ?= 4
@@ -31,31 +31,91 @@ $(SIM_DIR)/macros/fakeram_256x128.v: $(KIT_VERILOG)/fakeram_256x128.v
 SIM = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   $(addprefix -v ,$(KIT_CELL_MODELS) $(CELL_COPIES) $(MACRO_MODELS))
 
-.PHONY: check-shift check-shift-case check-reset-x check-reset-x-case bench-depth check-pair-rule-case
+.PHONY: check-shift check-shift-case check-shift-final check-shift-final-case check-reset-x check-reset-x-case bench-depth check-pair-rule-case
 
-# Scan shift
+# Scan shift through netlist $(1) with chain list $(2), log in folder $(3)
+define shift_sim
+	mkdir -p $(3)
+	@flops=$$(grep -cE '^ *SDF[HL]x[0-9]+_ASAP7' $(1)); listed=$$(grep -vc '^#' $(2)); \
+	plain=$$(grep -cE '^ *(DFF|DHL|DLL)[A-Za-z0-9]*_ASAP7' $(1)); \
+	echo "$(1): $$flops scan flops, $$listed in chains, $$plain other flops or latches"; \
+	test $$flops -gt 0 && test $$flops -eq $$listed && test $$plain -eq 0
+	$(SIM) -nospecify --top scan_shift_tb $(1) tests/scan_shift_tb.sv +chains=$(2) \
+	  > $(3)/run.log 2>&1 || { grep -E "^chain|FAIL|rror" $(3)/run.log | head -40; exit 1; }
+	grep -E "^chain|^SHIFT" $(3)/run.log
+	grep -q "^SHIFT PASS" $(3)/run.log
+endef
+
+# Chain 5 of netlist $(1) with chain list $(2) loses one link in a copy in folder $(3), and
+# only that chain may fail
+define shift_sim_case
+	mkdir -p $(3)
+	tclsh tests/cases/scan_break.tcl $(1) $(2) $(3)/broken.v 5 200
+	! $(SIM) -nospecify --top scan_shift_tb $(3)/broken.v tests/scan_shift_tb.sv +chains=$(2) > $(3)/run.log 2>&1
+	grep -E "^chain  5 .* [1-9][0-9]* wrong$$" $(3)/run.log
+	test $$(grep -c " 0 wrong$$" $(3)/run.log) -eq 16
+endef
+
+# Placed netlist, as stitched (CI)
 SHIFT_NETLIST ?= $(LAYOUT_DIR)/placed.v
 SHIFT_CHAINS ?= $(LAYOUT_DIR)/scan_chains.tsv
 
 check-shift: $(SHIFT_NETLIST) $(SHIFT_CHAINS) $(CELL_COPIES) $(MACRO_MODELS)
-	mkdir -p $(SIM_DIR)/shift
-	@flops=$$(grep -cE '^ *SDF[HL]x[0-9]+_ASAP7' $(SHIFT_NETLIST)); listed=$$(grep -vc '^#' $(SHIFT_CHAINS)); \
-	plain=$$(grep -cE '^ *(DFF|DHL|DLL)[A-Za-z0-9]*_ASAP7' $(SHIFT_NETLIST)); \
-	echo "$$flops scan flops, $$listed in chains, $$plain other flops or latches"; \
-	test $$flops -gt 0 && test $$flops -eq $$listed && test $$plain -eq 0
-	$(SIM) -nospecify --top scan_shift_tb $(SHIFT_NETLIST) tests/scan_shift_tb.sv +chains=$(SHIFT_CHAINS) \
-	  > $(SIM_DIR)/shift/run.log 2>&1 || { grep -E "^chain|FAIL|rror" $(SIM_DIR)/shift/run.log | head -40; exit 1; }
-	grep -E "^chain|^SHIFT" $(SIM_DIR)/shift/run.log
-	grep -q "^SHIFT PASS" $(SIM_DIR)/shift/run.log
+	$(call shift_sim,$(SHIFT_NETLIST),$(SHIFT_CHAINS),$(SIM_DIR)/shift)
 
-# Chain 5 loses one link, and only that chain may fail
 check-shift-case: $(SHIFT_NETLIST) $(SHIFT_CHAINS) $(CELL_COPIES) $(MACRO_MODELS)
-	mkdir -p $(SIM_DIR)/shift_case
-	tclsh tests/cases/scan_break.tcl $(SHIFT_NETLIST) $(SHIFT_CHAINS) $(SIM_DIR)/shift_case/broken.v 5 200
-	! $(SIM) -nospecify --top scan_shift_tb $(SIM_DIR)/shift_case/broken.v tests/scan_shift_tb.sv \
-	  +chains=$(SHIFT_CHAINS) > $(SIM_DIR)/shift_case/run.log 2>&1
-	grep -E "^chain  5 .* [1-9][0-9]* wrong$$" $(SIM_DIR)/shift_case/run.log
-	test $$(grep -c " 0 wrong$$" $(SIM_DIR)/shift_case/run.log) -eq 16
+	$(call shift_sim_case,$(SHIFT_NETLIST),$(SHIFT_CHAINS),$(SIM_DIR)/shift_case)
+
+# Hand-off netlists, as make views writes them, with the chains traced in each and
+# compared with the stitched list. The frozen block's netlist comes with that of its
+# ECO, whose chains are the block's. The views folders are set after this file is read,
+# so the netlists are looked for in the recipes.
+FINAL_SHIFT = $(VIEWS_DIR)/shift
+FINAL_NETLISTS = $(VIEWS_DIR)/lre.v
+ifeq ($(LEVEL),lre)
+ECO_SHIFT = $(ECO_VIEWS_DIR)/shift
+FINAL_NETLISTS += $(ECO_VIEWS_DIR)/lre.v
+endif
+TRACE_LEFS = $(ECO_LEFS) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Chains of netlist $(1) as traced into list $(2), against the stitched list $(3)
+TRACE_CHAINS = LRE_NETLIST=$(1) LRE_LEFS='$(TRACE_LEFS)' LRE_CHAINS=$(3) LRE_OUT=$(2) \
+  $(ROUTER) -exit scripts/trace_chains.tcl
+STITCHED_CHAINS = $(LAYOUT_DIR)/scan_chains.tsv
+
+check-shift-final: $(CELL_COPIES) $(MACRO_MODELS)
+	for netlist in $(FINAL_NETLISTS); do \
+	  test -f $$netlist || { echo "$$netlist is missing: make views writes it"; exit 1; }; \
+	  shift=$$(dirname $$netlist)/shift; mkdir -p $$shift; \
+	  $(call TRACE_CHAINS,$$netlist,$$shift/chains.tsv,$(STITCHED_CHAINS)) > $$shift/trace.log 2>&1 || \
+	    { grep -E "^FAIL|^chains|rror" $$shift/trace.log | head -20; exit 1; }; \
+	  grep -E "^(links|chains)" $$shift/trace.log; \
+	done
+	$(call shift_sim,$(VIEWS_DIR)/lre.v,$(FINAL_SHIFT)/chains.tsv,$(FINAL_SHIFT))
+ifeq ($(LEVEL),lre)
+	$(call shift_sim,$(ECO_VIEWS_DIR)/lre.v,$(ECO_SHIFT)/chains.tsv,$(ECO_SHIFT))
+endif
+
+# In a copy of each hand-off netlist with one link of chain 5 broken, the trace must
+# find the link and the shift must fail on that chain alone. Against a stitched list
+# with two flops of chain 3 swapped, the trace must find both.
+check-shift-final-case: $(CELL_COPIES) $(MACRO_MODELS)
+	for netlist in $(FINAL_NETLISTS); do \
+	  shift=$$(dirname $$netlist)/shift; mkdir -p $$shift/case; \
+	  tclsh tests/cases/scan_break.tcl $$netlist $$shift/chains.tsv $$shift/case/broken.v 5 200 || exit 1; \
+	  ! $(call TRACE_CHAINS,$$shift/case/broken.v,$$shift/case/broken.tsv,$(STITCHED_CHAINS)) \
+	    > $$shift/case/broken_trace.log 2>&1 || exit 1; \
+	  grep "^FAIL  chain 5 position 199: the link reaches 2 scan inputs" $$shift/case/broken_trace.log || exit 1; \
+	  awk -F'\t' -v OFS='\t' '$$1 == 3 && $$2 == 10 {$$2 = 11; print; next} $$1 == 3 && $$2 == 11 {$$2 = 10} {print}' \
+	    $(STITCHED_CHAINS) > $$shift/case/swapped.tsv; \
+	  ! $(call TRACE_CHAINS,$$netlist,$$shift/case/swapped_traced.tsv,$$shift/case/swapped.tsv) \
+	    > $$shift/case/swapped_trace.log 2>&1 || exit 1; \
+	  grep "^FAIL  [0-9]* traced and [0-9]* stitched positions, 2 differ" $$shift/case/swapped_trace.log || exit 1; \
+	done
+	$(call shift_sim_case,$(VIEWS_DIR)/lre.v,$(FINAL_SHIFT)/chains.tsv,$(FINAL_SHIFT)/case)
+ifeq ($(LEVEL),lre)
+	$(call shift_sim_case,$(ECO_VIEWS_DIR)/lre.v,$(ECO_SHIFT)/chains.tsv,$(ECO_SHIFT)/case)
+endif
 
 # Four-state reset, RTL and synthesized netlist
 check-reset-x: $(RTL_FILES) $(SYNTH_NETLIST) $(CELL_COPIES) $(MACRO_MODELS)
