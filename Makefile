@@ -281,13 +281,13 @@ check-footprint-case:
 # one before it fails, and any failure fails the target. SIGNOFF_ARGS passes --record
 # or --release to the command.
 SIGNOFF_ARGS =
-OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-shift check-reset-x \
-  check-eco check-eco-case views check-release-def check-release-footprint check-release-footprint-case \
-  hold-census hold-census-case check-eco-release-def
-GRADE_CHECKS = check-placed check-floorplan check-targets check-shift check-reset-x views \
-  check-footprint check-footprint-case check-release-def hold-floor-case hold-census
+OWN_CHECKS = check-placed check-floorplan check-targets check-macro-liberty check-reset-x \
+  check-eco check-eco-case views check-shift-final check-shift-final-case check-release-def \
+  check-release-footprint check-release-footprint-case hold-census hold-census-case check-eco-release-def
+GRADE_CHECKS = check-placed check-floorplan check-targets check-reset-x views check-shift-final \
+  check-shift-final-case check-footprint check-footprint-case check-release-def hold-floor-case hold-census
 COMPACT_CHECKS = check-placed check-floorplan check-floorplan-compact-case check-pin-order check-pin-order-case \
-  check-targets check-shift check-reset-x views check-release-def hold-census
+  check-targets check-reset-x views check-shift-final check-shift-final-case check-release-def hold-census
 
 signoff: gds placed-netlist $(ECO_OUT)/final.gds
 	status=0; \

@@ -269,11 +269,14 @@ runs are named by their plusargs.
      - misleading check
      - The chains are stitched once, after global placement, in order of the
        clock gate that drives each flop and then by place. No later step
-       stitches, so every check reads the final chains. The grade keeps the
-       order by place.
-     - the shift simulation on the placed netlist (17 chains, 0 wrong), the
-       chain checks of ``make check-floorplan``, and the grade's DEF equal to
-       release 1.1's
+       stitches, but the hold repairs and the grade's fork step put cells on
+       the links, so ``make signoff`` traces the chains of each level's
+       hand-off netlist, compares them with the stitched list and shifts them
+       there. The grade keeps the order by place.
+     - the shift simulation on the hand-off netlists of ``lre``, ``lre_eco``,
+       ``lre_1250`` and ``lre_compact`` with their traced chains (17 chains,
+       0 wrong, run shift-final) and its bad cases, the chain checks of
+       ``make check-floorplan``, and the grade's DEF equal to release 1.4's
    * - HR5
      - The kit's delay cells HB1xp67 to HB4xp67 fall under the ``*xp*``
        dont-use pattern, so repair could only chain buffers.

@@ -496,8 +496,12 @@ The chains are therefore stitched, after global placement, in order of the
 clock gate that drives each flop and then by place (``LRE_STITCH_ORDER``).
 Of the 7,651 links, 98 join two gates, and the mean link skew at FF is 1.2 ps
 (2,013 links and 3.8 ps with chains by place alone). No later step stitches
-again, so the shift simulation, the chain checks and equivalence read the
-chains of the final layout.
+again, but the hold repairs and the grade's fork step put buffers and delay
+cells on the links (1,618 on 1,546 of the links in ``lre``, run shift-final).
+``make signoff`` therefore traces each chain in every level's hand-off
+netlist, compares it with the stitched list and shifts it there. CI shifts the
+placed netlist, and equivalence compares netlists with ``scan_en`` at 0, where
+the links do not count.
 
 Hold is repaired in two places:
 

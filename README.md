@@ -252,7 +252,7 @@ tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants; the testbench at push depths 3, 4 and 5 with the pair rule; synthesis and the flow through placement with its gate; equivalence of the placed netlist; early sign-off; floorplan, Liberty, shift and reset checks, each with a bad input that must fail; the 1.25 GHz grade through placement with its gate, floorplan check and early sign-off; the area derivative through placement with its gate, early sign-off, and the floorplan and pin-order checks with their bad cases |
+| `make ci` | the test command: lock, design, bench, coverage and mutants; the testbench at push depths 3, 4 and 5 with the pair rule; synthesis and the flow through placement with its gate; equivalence of the placed netlist; early sign-off; floorplan, Liberty, shift (placed netlist) and reset checks, each with a bad input that must fail; the 1.25 GHz grade through placement with its gate, floorplan check and early sign-off; the area derivative through placement with its gate, early sign-off, and the floorplan and pin-order checks with their bad cases |
 | `make synth` | synthesis to build/lre/synth/lre.v |
 | `make LEVEL=lre_1250 TARGET` | any target of the frozen block for the 1.25 GHz grade instead, in build/lre_1250 |
 | `make LEVEL=lre_compact TARGET` | the same for the area derivative, in build/lre_compact |
@@ -260,6 +260,7 @@ tools/README.rst.
 | `make global-route` | the layout to global route alone, to judge a floorplan before detailed routing |
 | `make place`, `cts`, `route`, `final`, `gds` | the layout stages, each rerun only when its inputs change |
 | `make views` | hand-off views of both levels in build/lre/views and build/lre_eco/views (GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF, SDC for func and shift), then the check of the timing views with its bad cases |
+| `make check-shift-final` | after `make views`: each chain traced from `scan_in` to `scan_out` in the hand-off netlist (with `LEVEL=lre` also that of `lre_eco`) and compared with the list written at stitching, then the scan shift through the traced chains (`check-shift-final-case` breaks one link, and swaps two flops of the stitched list, and the trace and the shift must fail) |
 | `make eco` | the kit update on run-time copies and the ECO stage on the routed database, to build/lre_eco |
 | `make check-footprint` | the grade's die and pins against those of `lre` (`check-footprint-case` moves one pin and must fail) |
 | `make check-release-def` | the final DEF of `lre` against release 1.2's checksum, with `LEVEL=lre_1250` the grade's against release 1.4's, and with `LEVEL=lre_compact` the derivative's against release 1.3's |
@@ -268,7 +269,7 @@ tools/README.rst.
 | `make hold-census` | every hold buffer, delay cell and fork buffer of the routed layout by the endpoint class that it serves, with hold at FF with and without it in func and shift, and the workload's power by group (`hold-census-case` breaks one line of the power table and must fail) |
 | `make timer-correlation` | setup at the slow corner and hold at the fast one for every endpoint of the final layout, in the router against sign-off, on sign-off's parasitics and on the last hold step's extraction (`timer-correlation-case` breaks one slack of sign-off's table and must fail) |
 | `make LEVEL=lre_1250 hold-floor-case` | the grade's routed layout read with 30 ps of hold uncertainty instead of 10: the last hold step's floor check must list the endpoints under its margin and fail |
-| `make signoff` | every stage to GDS of `lre`, the ECO, `lre_1250` and `lre_compact`, the views, the project's own checks (the checksums of all four final DEFs and the grade's hold-floor case among them) and the hold census, then the sign-off command on all four levels (`SIGNOFF_ARGS=--record` or `--release` is passed to it) |
+| `make signoff` | every stage to GDS of `lre`, the ECO, `lre_1250` and `lre_compact`, the views, the project's own checks (the scan shift through each level's hand-off netlist, the checksums of all four final DEFs and the grade's hold-floor case among them) and the hold census, then the sign-off command on all four levels (`SIGNOFF_ARGS=--record` or `--release` is passed to it) |
 
 `make signoff` took 98 minutes from a fresh clone of commit 60e7739 with an
 empty build folder and an empty HOME (run release-1.4, four levels), 90
