@@ -88,7 +88,19 @@ Run                         Stage reached                WNS           TNS  Hold
 (lre_1250)                  release, PASS
 ``release-1.4``             GDS, whole sign-off, PASS    +25.6         0    +13.0 (FF)    30        0      18,843 (67%)
 (lre_compact)
+``shift-final`` (lre)       GDS, whole sign-off, PASS    +96.8         0    +12.6 (FF)    47        0      18,962 (54%)
+``shift-final`` (lre_eco)   ECO GDS, whole sign-off,     +87.2         0    +13.1 (FF)    \-        0      18,962 (54%)
+                            OPEN (frozen)
+``shift-final``             GDS, whole sign-off, PASS    +71.7         0    +11.9 (FF)    78        0      18,950 (54%)
+(lre_1250)
+``shift-final``             GDS, whole sign-off, PASS    +25.6         0    +13.0 (FF)    30        0      18,843 (67%)
+(lre_compact)
 ==========================  ===========================  ============  ===  ============  ========  =====  ================
+
+``shift-final`` is ``make signoff`` on commit 4fe021f from a fresh clone on a
+new machine, with the scan shift moved to each level's hand-off netlist. All
+four layouts rebuilt byte for byte to those of release 1.4, so the figures
+are release 1.4's.
 
 ``release-1.4`` is the release run of commit 60e7739 (``make signoff`` on all
 four levels and ``--release`` on ``lre_1250``). ``lre``, ``lre_eco`` and

@@ -271,13 +271,15 @@ tools/README.rst.
 | `make LEVEL=lre_1250 hold-floor-case` | the grade's routed layout read with 30 ps of hold uncertainty instead of 10: the last hold step's floor check must list the endpoints under its margin and fail |
 | `make signoff` | every stage to GDS of `lre`, the ECO, `lre_1250` and `lre_compact`, the views, the project's own checks (the scan shift through each level's hand-off netlist, the checksums of all four final DEFs and the grade's hold-floor case among them) and the hold census, then the sign-off command on all four levels (`SIGNOFF_ARGS=--record` or `--release` is passed to it) |
 
-`make signoff` took 98 minutes from a fresh clone of commit 60e7739 with an
-empty build folder and an empty HOME (run release-1.4, four levels), 90
-minutes from one of 6f88f54 (run release-1.3) and 73 minutes from one of
-162d24b (run release-1.2, three levels). Each gave the final DEFs that the
-working build made from the same settings, byte for byte. `make ci` passed its
-30 steps with an empty HOME in 771 s from a fresh clone of commit 60e7739,
-while that release run was building its layouts.
+`make signoff` took 92 minutes from a fresh clone of commit 4fe021f with an
+empty build folder and an empty HOME on a machine with nothing cached (run
+shift-final, four levels, the scan shift on the hand-off netlists), 98
+minutes from one of 60e7739 (run release-1.4), 90 minutes from one of 6f88f54
+(run release-1.3) and 73 minutes from one of 162d24b (run release-1.2, three
+levels). Each gave the final DEFs that the working build made from the same
+settings, byte for byte. `make ci` passed its 30 steps with an empty HOME in
+680 s from a fresh clone of commit 4fe021f, while that run was building its
+layouts.
 
 `build/` may be a link to a cache folder. Nothing in it is committed.
 
@@ -303,8 +305,8 @@ while that release run was building its layouts.
 
 * The ECO level is open on the frozen check (signoff/pending, a fault of the
   sign-off command on an ECO that changes nothing). The check ran again in
-  releases 1.3 and 1.4 with the command's current version (1.6d) and stopped
-  the same way. The ECO's hold step ran on
+  releases 1.3 and 1.4 and in run shift-final with the command's current
+  version (1.6d) and stopped the same way. The ECO's hold step ran on
   a hold miss forced by a larger uncertainty and was timed by sign-off (run
   eco-hold), but no real kit change has needed it on release 1.2's layout, and
   its setup repair branch has run only in the older forced trial (eco-repair).
