@@ -57,8 +57,8 @@ The copy ports are valid-only: egress queuing never stalls the engine.
 ``copyN_desc`` are valid in that cycle. When both lanes are valid, lane 0
 carries the older copy. When only one copy leaves in a cycle it is on lane 0.
 Header and descriptor keep their last values while valid is low, and are
-unknown after power-up until the first copy. During a core reset they can load
-for the last time at the second edge, with valid low, and then hold (see Resets).
+unknown after power-up until the first copy. Their last load in a core reset
+is given under Resets.
 
 Register port
 -------------
@@ -187,12 +187,11 @@ core reset after the core served the request             the transfer may still 
                                                           of a register returns its value after the
                                                           reset); ``reg_ack`` can then fall while
                                                           ``reg_req`` is still high
-register reset with a request pending                    ``reg_ack`` is low from the fourth reg_clk edge
-                                                          of the reset (see Resets); whether the
-                                                          core served the request is not visible; a
-                                                          request still held on ``reg_req`` when the
-                                                          reset ends is taken as a new one and served
-                                                          (again, if it was served before)
+register reset with a request pending                    ``reg_ack`` falls as given under Resets;
+                                                          whether the core served the request is not
+                                                          visible; a request still held on ``reg_req``
+                                                          when the reset ends is taken as a new one and
+                                                          served (again, if it was served before)
 core reset with headers in the engine                    every header in the engine is dropped, partly
                                                           sent groups end without their last copy;
                                                           tables keep their contents
