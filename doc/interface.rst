@@ -108,9 +108,19 @@ Address  Name          Access  Fields
 =======  ============  ======  ===================================================
 
 The engine is idle (STATUS[0]) when the input registers, the ring, the group
-lookup, the walker and the job queue are all empty. Copies already taken by
-the lanes can still leave up to four cycles later. The ECC counters saturate at
-0xFFFF and any write clears the register. All
+lookup, the walker and the job queue are all empty. It turns idle at the edge
+at which the last job leaves the queue, four edges before the copy of that job
+is valid at the port (the job of an empty group sends no copy). A read returns
+the register as it stood before the access edge, the core_clk edge at which the
+core performs the access. That is the fourth core_clk edge after the reg_clk
+edge that registers ``reg_req`` (the fifth where the first request
+synchronizer stage settles late), and a TBL_CMD write takes its memory at the
+next edge. A header counts from the edge at which it is taken. So once headers
+stop, and when the last job sends a copy, a read with access edge A returns
+STATUS[0] = 0 while that copy is still to become valid after edge A + 4 or
+later, and 1 once it is valid after edge A + 3 or earlier.
+
+The ECC counters saturate at 0xFFFF and any write clears the register. All
 registers reset to zero with the core, apart from ID and TBL_DATA0 to
 TBL_DATA3. These keep their contents through a core reset and are unknown after
 power-up until they are written or loaded by a table read. Bits outside the
