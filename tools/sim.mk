@@ -1,4 +1,4 @@
-# Simulation (poppy): scan shift through the placed and the hand-off netlists, four-state reset, the testbench at each push depth
+# Simulation (poppy): scan shift through the placed and the hand-off netlists, four-state reset, the testbench at each push depth, STATUS idle
 
 POPPY ?= poppy
 SIM_THREADS ?= 4
@@ -31,7 +31,8 @@ $(SIM_DIR)/macros/fakeram_256x128.v: $(KIT_VERILOG)/fakeram_256x128.v
 SIM = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   $(addprefix -v ,$(KIT_CELL_MODELS) $(CELL_COPIES) $(MACRO_MODELS))
 
-.PHONY: check-shift check-shift-case check-shift-final check-shift-final-case check-reset-x check-reset-x-case bench-depth check-pair-rule-case
+.PHONY: check-shift check-shift-case check-shift-final check-shift-final-case check-reset-x check-reset-x-case bench-depth check-pair-rule-case \
+  check-status-idle check-status-idle-case
 
 # Scan shift through netlist $(1) with chain list $(2), log in folder $(3)
 define shift_sim
@@ -177,3 +178,26 @@ check-pair-rule-case: $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) $(CELL_COPIES)
 	! $(SIM) --top lre_tb $(subst rtl/lre_walker.sv,$(PAIR_CASE_DIR)/lre_walker.sv,$(RTL_FILES)) $(BENCH_FILES) \
 	  $(BENCH_CHECKS) +test=ordering +period_ns=0.909 > $(PAIR_CASE_DIR)/run.log 2>&1
 	grep -m 1 "pair rule broken" $(PAIR_CASE_DIR)/run.log
+
+# STATUS idle against the edge of each header's last copy, on the RTL
+STATUS_FILES = model/lre_model_pkg.sv tests/status_idle_tb.sv
+STATUS_DIR = $(SIM_DIR)/status_idle
+
+check-status-idle: $(RTL_FILES) $(STATUS_FILES) $(CELL_COPIES) $(MACRO_MODELS)
+	mkdir -p $(STATUS_DIR)
+	$(SIM) --top status_idle_tb $(RTL_FILES) $(STATUS_FILES) > $(STATUS_DIR)/run.log 2>&1 || \
+	  { grep -E "^FAIL|FATAL|rror" $(STATUS_DIR)/run.log | head -20; exit 1; }
+	grep -E "trials" $(STATUS_DIR)/run.log
+	test "$$(tail -n 1 $(STATUS_DIR)/run.log)" = "STATUS IDLE PASS"
+
+# A walker that reports idle while jobs wait in its queue must fail it
+STATUS_CASE_DIR = $(SIM_DIR)/status_idle_case
+
+check-status-idle-case: $(RTL_FILES) $(STATUS_FILES) $(CELL_COPIES) $(MACRO_MODELS)
+	mkdir -p $(STATUS_CASE_DIR)
+	rm -f $(STATUS_CASE_DIR)/lre_walker.sv
+	patch -s -o $$(realpath $(STATUS_CASE_DIR))/lre_walker.sv rtl/lre_walker.sv tests/cases/walker_idle_or_count.patch
+	! $(SIM) --top status_idle_tb $(subst rtl/lre_walker.sv,$(STATUS_CASE_DIR)/lre_walker.sv,$(RTL_FILES)) \
+	  $(STATUS_FILES) > $(STATUS_CASE_DIR)/run.log 2>&1
+	grep -m 3 "^FAIL .*: STATUS\[0\] 1, expected 0$$" $(STATUS_CASE_DIR)/run.log
+	grep -q "^FATAL.*STATUS IDLE FAIL" $(STATUS_CASE_DIR)/run.log
