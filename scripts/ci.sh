@@ -1,8 +1,8 @@
 #!/bin/bash
 # Landing checks: function and lock, the testbench at push depths 3 to 5 with the pair
-# rule, the flow through placement with its gate, equivalence of the placed netlist,
-# early sign-off and the floorplan targets, then the 1.25 GHz grade and the area
-# derivative through placement.
+# rule, STATUS idle at the ports, the flow through placement with its gate, equivalence
+# of the placed netlist, early sign-off and the floorplan targets, then the 1.25 GHz
+# grade and the area derivative through placement.
 set -u
 cd "$(dirname "$0")/.."
 passed=0
@@ -34,6 +34,8 @@ step bench-depth-3 make bench-depth PUSH_DEPTH_SIM=3
 step bench-depth-4 make bench-depth PUSH_DEPTH_SIM=4
 step bench-depth-5 make bench-depth PUSH_DEPTH_SIM=5
 step pair-rule-case make check-pair-rule-case
+step status-idle make check-status-idle
+step status-idle-case make check-status-idle-case
 step place make place
 step placed-gate make check-placed
 step placed-gate-case make check-placed-case

@@ -252,7 +252,7 @@ tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants; the testbench at push depths 3, 4 and 5 with the pair rule; synthesis and the flow through placement with its gate; equivalence of the placed netlist; early sign-off; floorplan, Liberty, shift (placed netlist) and reset checks, each with a bad input that must fail; the 1.25 GHz grade through placement with its gate, floorplan check and early sign-off; the area derivative through placement with its gate, early sign-off, and the floorplan and pin-order checks with their bad cases |
+| `make ci` | the test command: lock, design, bench, coverage and mutants; the testbench at push depths 3, 4 and 5 with the pair rule; synthesis and the flow through placement with its gate; equivalence of the placed netlist; early sign-off; floorplan, Liberty, shift (placed netlist), reset and STATUS idle checks, each with a bad input that must fail; the 1.25 GHz grade through placement with its gate, floorplan check and early sign-off; the area derivative through placement with its gate, early sign-off, and the floorplan and pin-order checks with their bad cases |
 | `make synth` | synthesis to build/lre/synth/lre.v |
 | `make LEVEL=lre_1250 TARGET` | any target of the frozen block for the 1.25 GHz grade instead, in build/lre_1250 |
 | `make LEVEL=lre_compact TARGET` | the same for the area derivative, in build/lre_compact |
@@ -290,7 +290,7 @@ layouts.
 | rtl/ | SystemVerilog RTL, one module per file; rtl/common holds the SEC-DED codec and the SRAM, clock gate and synchronizer wrappers |
 | model/ | the reference model used by the testbench, and the model of the 64x256 SRAM |
 | tb/ | the self-checking testbench (twelve runs) |
-| tests/ | the scan shift and four-state reset benches, the push-depth top and pair-rule checker for the testbench, and bad inputs for the project's checks in tests/cases |
+| tests/ | the scan shift, four-state reset and STATUS idle benches, the push-depth top and pair-rule checker for the testbench, and bad inputs for the project's checks in tests/cases |
 | constraints/ | the SDC for the flow and both sign-off modes, at 909 ps or, for the grade, 800 ps |
 | flow/ | layout settings and hooks: outline, macros, pins, power grid, scan stitching, clock checks, the last hold repair on extracted wires and its hold floor, views; the grade's settings (lre_1250.mk) and its hold split at the encode trees; the derivative's settings (lre_compact.mk) and macro script |
 | designs/ | the design files of the 1.25 GHz grade and of the area derivative (the frozen block's is design.json) |
@@ -316,6 +316,11 @@ layouts.
   (`tests/lre_pair_rule.sv`) in every run of `make bench-depth`, but the
   sign-off command's own testbench runs cannot carry it, since the testbench
   may not reach inside the design.
+* The sign-off testbench reads STATUS only with the engine idle or its ring
+  stalled, so a walker that reports idle while jobs still wait in its queue
+  passes all its runs. The STATUS idle bench (`tests/status_idle_tb.sv`, in
+  `make ci`) reads STATUS at every edge around the last job of a header and
+  fails on that walker (`make check-status-idle-case`). It runs on the RTL only.
 * The header-injection check under traffic (review row R16) sees a target
   moved by one header only at the 5 of its 12 offsets where the correct header
   is the last one that the ports allow.
