@@ -277,9 +277,9 @@ shift-final, four levels, the scan shift on the hand-off netlists), 98
 minutes from one of 60e7739 (run release-1.4), 90 minutes from one of 6f88f54
 (run release-1.3) and 73 minutes from one of 162d24b (run release-1.2, three
 levels). Each gave the final DEFs that the working build made from the same
-settings, byte for byte. `make ci` passed its 30 steps with an empty HOME in
-680 s from a fresh clone of commit 4fe021f, while that run was building its
-layouts.
+settings, byte for byte. `make ci` passed its 32 steps with an empty HOME in
+539 s from a fresh clone of commit d66e1db, and its 30 steps in 680 s from one
+of 4fe021f while run shift-final was building its layouts.
 
 `build/` may be a link to a cache folder. Nothing in it is committed.
 
